@@ -4,8 +4,8 @@ STAMPS := $(WORK_HOME)/stamps
 RESULTS := $(WORK_HOME)/results/asap7/llucmajor_fec/base
 REPORTS := $(WORK_HOME)/reports/asap7/llucmajor_fec/base
 NUM_CORES ?= 8
-# detailed routing is most of the run, so it gets more threads than the other stages
-ROUTE_CORES ?= 12
+# detailed routing is most of the run and runs alone, so it gets more threads than the other stages
+ROUTE_CORES ?= 14
 
 # The platform sets its own DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no
 # scan twin, and without it synthesis maps to DFFHQN, which the scan script swaps for SDFH.

@@ -1,9 +1,15 @@
 source [file join [file dirname [info script]] scan.tcl]
 
-# Chains are stitched by location. The core clock's scan flops are cut into horizontal bands of
-# equal count, one for each chain, and each chain runs east along the lower half of its band and
-# back west along the upper half, so it starts and ends near its pins on the west edge. The
-# ingress clock's flops form the last chain, so no chain crosses clocks.
+# Chains are stitched by location and clock branch. The core clock's scan flops are cut into
+# horizontal bands of equal count, one for each chain, and each chain runs east along the lower
+# half of its band and back west along the upper half, so it starts and ends near its pins on the
+# west edge. The ingress clock's flops form the last chain, so no chain crosses clocks.
+#
+# Within a band, the flops that share a clock net (one clock gate's output, or the free clock) and
+# lie within the same 20 um window in x are stitched one after the other. The first
+# pass took flops in plain location order, so that most shift paths ran from a free branch to a
+# gated one; the gated registers came out of the tree up to 160 ps late, and hold repair put a
+# buffer on nearly every one of the 16,160 scan inputs (runs, "First full pass to GDS").
 set block [ord::get_db_block]
 
 set domains {}
@@ -19,13 +25,63 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# east along the lower half, west along the upper half
-proc chain_order {flops} {
-  set by_y [lsort -integer -index 2 [lmap inst $flops { list $inst {*}[center $inst] }]]
-  set half [expr {[llength $by_y] / 2}]
-  set out [lsort -integer -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-  set back [lsort -integer -decreasing -index 1 [lrange $by_y $half end]]
-  return [lmap entry [concat $out $back] { lindex $entry 0 }]
+# the net that clocks a flop before the tree: a clock gate's output or the clock port's net
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+# Flops of one clock net within one x window form an item, placed at its centroid. Items run
+# east along the lower half of the band and west along the upper half, and the flops of an item
+# follow each other in the direction of travel.
+proc grouped_order {flops} {
+  set window [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set items {}
+  set ys {}
+  foreach inst $flops {
+    lassign [center $inst] x y
+    lappend ys $y
+    dict lappend items [list [clock_group $inst] [expr {$x / $window}]] [list $inst $x $y]
+  }
+  set ys [lsort -integer $ys]
+  set median [lindex $ys [expr {[llength $ys] / 2}]]
+  set out {}
+  set back {}
+  dict for {key members} $items {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set count [llength $members]
+    set entry [list $members [expr {$sum_x / $count}]]
+    if {$sum_y / $count < $median} {
+      lappend out $entry
+    } else {
+      lappend back $entry
+    }
+  }
+  set order {}
+  foreach entry [lsort -integer -index 1 $out] {
+    foreach member [lsort -integer -index 1 [lindex $entry 0]] {
+      lappend order [lindex $member 0]
+    }
+  }
+  foreach entry [lsort -integer -decreasing -index 1 $back] {
+    foreach member [lsort -integer -decreasing -index 1 [lindex $entry 0]] {
+      lappend order [lindex $member 0]
+    }
+  }
+  if {[llength $order] != [llength $flops]} {
+    utl::error FLW 12 "grouped order lost flops: [llength $order] of [llength $flops]"
+  }
+  puts [format "scan band: %d flops in %d clock groups" [llength $flops] [dict size $items]]
+  return $order
 }
 
 proc split_bands {flops count} {
@@ -92,10 +148,10 @@ proc stitch {chain flops} {
 set core_flops [dict get $domains core_clk]
 set chain 0
 foreach band [split_bands $core_flops $::env(SCAN_CHAINS_CORE)] {
-  stitch $chain [chain_order $band]
+  stitch $chain [grouped_order $band]
   incr chain
 }
-stitch $chain [chain_order [dict get $domains ingress_clk]]
+stitch $chain [grouped_order [dict get $domains ingress_clk]]
 
 foreach clock [dict keys $domains] {
   if {$clock ni {core_clk ingress_clk}} {
