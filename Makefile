@@ -24,7 +24,11 @@ FLOORPLAN_INPUTS := constraints/llucmajor_fec_func.sdc flow/floorplan.tcl flow/s
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/scan.tcl flow/report_place.tcl flow/strip.tcl
 CTS_INPUTS := flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/strip.tcl
 ROUTE_INPUTS := flow/route_pre.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco.mk
 FINISH_INPUTS := flow/final_pre.tcl
+
+# settings of the timing ECO on the routed database
+include flow/eco.mk
 
 # Synthesis reads no SDC (ABC has its own clock period in flow/config.mk), so the SDC is
 # copied in at the floorplan and an edit of it does not synthesize again.
@@ -34,7 +38,7 @@ FINISH_INPUTS := flow/final_pre.tcl
 # fresh checkout or a touched file does not rebuild.
 hash = $$(cat $(1) | sha256sum | cut -c1-16)
 
-.PHONY: all synth floorplan place cts route finish gds check clean
+.PHONY: all synth floorplan place cts route eco finish gds check clean
 
 all: place
 
@@ -84,7 +88,7 @@ check:
 cts: place
 	@hash=$$(cat $(STAMPS)/place)$(call hash,$(CTS_INPUTS)); \
 	if [ "$$(cat $(STAMPS)/cts 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/4_cts.odb ]; then \
-		rm -f $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/finish; \
+		rm -f $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/finish; \
 		$(ORFS) clean_cts clean_route clean_finish >/dev/null; \
 		$(ORFS) do-cts && echo $$hash > $(STAMPS)/cts; \
 	else \
@@ -94,15 +98,29 @@ cts: place
 route: cts
 	@hash=$$(cat $(STAMPS)/cts)$(call hash,$(ROUTE_INPUTS)); \
 	if [ "$$(cat $(STAMPS)/route 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/5_route.odb ]; then \
-		rm -f $(STAMPS)/route $(STAMPS)/finish; \
+		rm -f $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/finish; \
 		$(ORFS) clean_route clean_finish >/dev/null; \
 		$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route && echo $$hash > $(STAMPS)/route; \
 	else \
 		echo "route: up to date"; \
 	fi
 
-finish: route
-	@hash=$$(cat $(STAMPS)/route)$(call hash,$(FINISH_INPUTS)); \
+# The ECO starts from the detailed-routed database before fill (5_2_route.odb) and writes the
+# 5_route.odb that the finish stage reads, so that it can run again without routing again.
+eco: route
+	@hash=$$(cat $(STAMPS)/route)$(call hash,$(ECO_INPUTS)); \
+	if [ "$$(cat $(STAMPS)/eco 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/5_route.odb ]; then \
+		rm -f $(STAMPS)/eco $(STAMPS)/finish; \
+		$(ORFS) clean_finish >/dev/null; \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+			ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) && echo $$hash > $(STAMPS)/eco; \
+	else \
+		echo "eco: up to date"; \
+	fi
+
+finish: eco
+	@hash=$$(cat $(STAMPS)/eco)$(call hash,$(FINISH_INPUTS)); \
 	if [ "$$(cat $(STAMPS)/finish 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/6_final.gds ]; then \
 		rm -f $(STAMPS)/finish; \
 		$(ORFS) clean_finish >/dev/null; \
