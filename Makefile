@@ -23,11 +23,12 @@ FLOORPLAN_INPUTS := constraints/llucmajor_fec_func.sdc flow/floorplan.tcl flow/s
 	flow/scan_replace.tcl flow/scan.tcl
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/scan.tcl flow/report_place.tcl flow/strip.tcl
 CTS_INPUTS := flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/strip.tcl
-ROUTE_INPUTS := flow/route_pre.tcl
+ROUTE_INPUTS := flow/route_pre.tcl flow/route.mk
 ECO_INPUTS := flow/eco.tcl flow/eco.mk
 FINISH_INPUTS := flow/final_pre.tcl
 
-# settings of the timing ECO on the routed database
+# settings of the routing stage and of the timing ECO on the routed database
+include flow/route.mk
 include flow/eco.mk
 
 # Synthesis reads no SDC (ABC has its own clock period in flow/config.mk), so the SDC is
@@ -100,7 +101,8 @@ route: cts
 	if [ "$$(cat $(STAMPS)/route 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/5_route.odb ]; then \
 		rm -f $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/finish; \
 		$(ORFS) clean_route clean_finish >/dev/null; \
-		$(ORFS) NUM_CORES=$(ROUTE_CORES) do-route && echo $$hash > $(STAMPS)/route; \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) SKIP_INCREMENTAL_REPAIR=$(ROUTE_SKIP_INCREMENTAL_REPAIR) \
+			DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) do-route && echo $$hash > $(STAMPS)/route; \
 	else \
 		echo "route: up to date"; \
 	fi
@@ -112,9 +114,8 @@ eco: route
 	if [ "$$(cat $(STAMPS)/eco 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/5_route.odb ]; then \
 		rm -f $(STAMPS)/eco $(STAMPS)/finish; \
 		$(ORFS) clean_finish >/dev/null; \
-		$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-			ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) && echo $$hash > $(STAMPS)/eco; \
+		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && echo $$hash > $(STAMPS)/eco; \
 	else \
 		echo "eco: up to date"; \
 	fi
