@@ -80,3 +80,33 @@ repairs it, which inserted 1,249 buffers.
 
 Not done: the taps were not tried with a second buffer level for the west queues, and hold
 buffers were not counted per SRAM.
+
+With scan chains stitched by clock branch
+-----------------------------------------
+
+The same stage ran again at commit 5f48fab, which stitches the scan flops of one clock net and one
+20 um window one after the other (``flow/scan_stitch.tcl``). Placement was the same as before (82,151
+cells, 12,590 um2, 46.4%) but for the scan order. From the stage's log (``4_1_cts``, 13.4 minutes on
+8 threads)::
+
+    cts: 16235 core registers at 536.9 ps on average, SRAM clock pins aimed at 496.9 ps
+    cts: round 3, SRAM clock pins within 68.1 ps of the target (u_ldpc_encoder.g_parity[2].u_ram.u_macro)
+    [INFO RSZ-0046] Found 3866 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7865 hold buffers.
+    worst slack max -1.32
+    worst slack min 8.77
+
+=====================================  ============================  ============================
+Figure                                 Location order (70611c5)      By clock branch (5f48fab)
+=====================================  ============================  ============================
+Hold endpoints before repair           not recorded                  3,866
+Hold buffers                           16,160                        7,865
+Hold after repair (FF, placement RC)   -29.7 ps                      +8.8 ps
+Setup after repair (SS, placement RC)  -0.9 ps                       -1.3 ps
+SRAM clock lead on the registers       -8.7 to +51.3 ps, 19 of 21    -36.3 to +64.4 ps, 17 of 21
+=====================================  ============================  ============================
+
+Hold repair now ends with every endpoint met at placement parasitics. The SRAM taps came out worse:
+stream queues 0, 1 and 7 and LDPC parity memory 2 are clocked 24 to 36 ps after the registers' mean
+(FLW-0020), since the tree builder placed its buffers differently around the new scan order, and
+none of the 24 taps nearest each of them is early enough. Their inputs' hold is left to repair.
