@@ -13,26 +13,68 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 set out [open $::env(REPORTS_DIR)/6_routed_figures.txt w]
 
-# skew and insertion delay at the registers on port paths, each clock and corner
+# skew and insertion delay at the registers on functional port paths, each clock and corner;
+# the scan ports, which reach every scan flop through the enable, and the resets are left out
+proc functional_ports {ports} {
+  set kept {}
+  foreach port $ports {
+    if {![string match scan_* [get_full_name $port]] && ![string match *_rst_n [get_full_name $port]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
 set port_registers {}
-foreach cell [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] {
+foreach cell [get_fanout -from [functional_ports [all_inputs -no_clocks]] -flat -endpoints_only -only_cells] {
   dict set port_registers [get_full_name $cell] $cell
 }
-foreach cell [all_fanin -to [all_outputs] -startpoints_only -only_cells] {
+foreach cell [get_fanin -to [functional_ports [all_outputs]] -flat -startpoints_only -only_cells] {
   dict set port_registers [get_full_name $cell] $cell
 }
+if {![dict size $port_registers]} {
+  utl::error FLW 31 "no registers found on port paths"
+}
+# Clock arrival at each register of a clock: the late arrival stands for the slow corner and the
+# early one for the fast corner, in ps. Returns the clock, a dict of register name to a dict of
+# corner to arrival, and a dict of corner to the mean arrival.
+namespace eval clock_arrival {
+  proc measure {clock} {
+    set registers {}
+    set sums {slow 0.0 fast 0.0}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {$late eq "" || $early eq ""} {
+        continue
+      }
+      set register [get_full_name [get_cells -of_objects $pin]]
+      dict set registers $register [dict create slow $late fast $early]
+      dict set sums slow [expr {[dict get $sums slow] + $late}]
+      dict set sums fast [expr {[dict get $sums fast] + $early}]
+    }
+    set count [dict size $registers]
+    if {!$count} {
+      utl::error FLW 32 "no clock arrival found at the registers of $clock"
+    }
+    set means [dict create slow [expr {[dict get $sums slow] / $count}] fast [expr {[dict get $sums fast] / $count}]]
+    return [list $clock $registers $means]
+  }
+}
+
 puts $out "clock corner port_registers min_ps mean_ps max_ps skew_ps"
 foreach clock {core_clk ingress_clk} {
-  lassign [::clock_arrival::measure $clock] name pins means
+  lassign [::clock_arrival::measure $clock] name registers means
   set found {}
-  dict for {pin corners} $pins {
-    set register [get_full_name [$pin instance]]
+  dict for {register corners} $registers {
     if {![dict exists $port_registers $register]} {
       continue
     }
-    dict for {corner seconds} $corners {
-      dict lappend found $corner [expr {$seconds * 1e12}]
+    dict for {corner time} $corners {
+      dict lappend found $corner $time
     }
+  }
+  if {![dict size $found]} {
+    utl::error FLW 33 "no port register of $clock has a clock arrival"
   }
   dict for {corner times} $found {
     set low [tcl::mathfunc::min {*}$times]
@@ -45,9 +87,9 @@ foreach clock {core_clk ingress_clk} {
 # insertion delay over all registers, each clock and corner
 puts $out "clock corner registers mean_insertion_ps"
 foreach clock {core_clk ingress_clk} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  dict for {corner seconds} $means {
-    puts $out [format "%s %s %d %.1f" $clock $corner [dict size $pins] [expr {$seconds * 1e12}]]
+  lassign [::clock_arrival::measure $clock] name registers means
+  dict for {corner time} $means {
+    puts $out [format "%s %s %d %.1f" $clock $corner [dict size $registers] $time]
   }
 }
 
