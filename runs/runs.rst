@@ -14,8 +14,8 @@ LANES 60, clean checkout    placement             +38.6  0      -13.1   n/a     
 Frozen RTL, first pass      placement             -13.5  -66    -12.2   n/a       n/a        12,590 um2
 Frozen RTL, first pass      clock tree            -0.9   -0.9   -29.7   n/a       n/a        n/a
 Frozen RTL, first pass      global route          -60.6  -322   -39.9   0         n/a        14,643 um2
-Second pass, scan by branch clock tree            -1.3   -1.5   +8.8    n/a       n/a        n/a
-Second pass, scan by branch global route          n/a    n/a    n/a     0         n/a        n/a
+Second pass                 clock tree            -1.3   -1.5   +8.8    n/a       n/a        n/a
+Second pass                 global route          n/a    n/a    n/a     0         n/a        n/a
 ==========================  ====================  =====  =====  ======  ========  =========  ===========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
