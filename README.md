@@ -14,32 +14,34 @@ central channel, data flowing west to east), drawn by `flow/place_image.py` from
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 70611c5 for the base implementation, and
-its first full pass has been taken through the clock tree and global routing in this repository's
-flow. Detailed routing, fill, the GDS and the sign-off run of the routed database had not finished at
-this commit, so the timing figures below are global-route estimates (`runs/first_full_pass.rst`).
-The ECO to 1.10 GHz has not started.
+The design is **not signed off**. The RTL is frozen at commit 70611c5 for the base implementation. Its
+first full pass reached global routing (`runs/first_full_pass.rst`). A second pass from an empty
+build, with the scan chains stitched by clock branch, went through the clock tree and global routing
+and was in detailed routing at this commit (`runs/second_full_pass.rst`). No GDS, no sign-off run of a
+routed database and no power or IR-drop figure exist yet, so the timing figures below are estimates
+before detailed routing. The ECO to 1.10 GHz has not started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.05 GHz (0.952 ns) | after global routing, SS: WNS -60.6 ps, TNS -322 ps over 8 endpoints (mapper FIFO and frame-buffer addresses) | first full pass |
+| Core clock, base | 1.05 GHz (0.952 ns) | after global routing, SS: WNS -60.6 ps, TNS -322 ps over 8 endpoints (mapper FIFO and frame-buffer addresses); after the clock tree of the second pass, placement parasitics: -1.3 ps | first and second pass |
 | Core clock after the ECO | 1.10 GHz (0.909 ns) | not started | |
-| Hold | met at SS and FF | after global routing, FF: WNS -39.9 ps, TNS -1,662 ps over 158 endpoints, all scan inputs in the mapper's point table | first full pass |
+| Hold | met at SS and FF | after the clock tree of the second pass, placement parasitics, FF: +8.8 ps with 7,865 hold buffers (16,160 in the first pass) | second pass |
 | Encode time x lanes | at most 720,000 | 6,064 x 60 = 363,840 | bench, workload (70611c5) |
 | Output cycles per symbol | at most 2.0 | 290,015 / 145,008 = 1.99999 | bench, workload (70611c5) |
-| Cells | about 50,000 planned | 87,848 at synthesis, 82,151 placed, 104,688 after the clock tree, hold repair and global routing | first full pass |
+| Cells | about 50,000 planned | 87,848 at synthesis, 82,151 placed; 104,688 after the clock tree, hold repair and global routing in the first pass; 92,944 (13,689 um2) after the clock tree of the second pass | first and second pass |
 | Utilization of the core less macros | 48% | 46.4% placed, 54.0% after global routing | first full pass |
 | Outline | about 6:1, pins west and east only | die 425.6 x 101.0 um (4.2:1), core 423.4 x 98.8 um, pins west and east | first full pass |
-| SLVT share | at most 25% of cells | 4.0% after global routing | first full pass |
+| SLVT share | at most 25% of cells | 4.0% after global routing (first pass), 4.5% after the clock tree (second pass) | first and second pass |
 | Mutants | bars of the sign-off command | 96.7% of all, 90.0% of control logic; survivors 29 and 95 change no output, 91 has no test | CI steps on a clean clone of 9ff5c7b |
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | CI steps on a clean clone of 9ff5c7b |
-| Signal layers | M1 to M7 | globally routed on M2 to M7 | first full pass |
+| Signal layers | M1 to M7 | globally routed on M2 to M7 with no overflow | first and second pass |
 | Static IR drop | 3% per rail | not run yet | |
 
 The bench figures come from commit 70611c5, and the mutant and coverage figures from the model, case,
 bench, coverage and mutant steps of CI run on a clean clone of commit 9ff5c7b, whose RTL is the frozen
 one. The layout figures come from the first full pass of the same RTL with the flow scripts of commit
-28ffe77. The runs are described in `runs/`, whose table lists every run that decided something.
+28ffe77, and from the second pass with those of commits 5f48fab (to the clock tree) and 4fd0304
+(routing). The runs are described in `runs/`, whose table lists every run that decided something.
 The SRAM views are typical only, so their timing figures are estimates.
 
 ## What is closed and what is open
@@ -53,19 +55,26 @@ Closed:
 - Coverage and mutants pass, and coverage runs in CI.
 - The four-state reset simulation passes on the synthesized netlist (`make fourstate`).
 - Flow stages from synthesis to GDS are written (`flow/`), each rerun only when its inputs' content
-  changes. The first pass of the frozen RTL ran through global routing.
+  changes, with a timing ECO stage between detailed routing and fill (`make eco`). The first and
+  second passes of the frozen RTL ran through global routing.
+- Scan chains are stitched by location and clock branch; the scan shift simulation passes all eight
+  chains on the clock tree database of the second pass.
 
 Open:
-- Detailed routing, fill, GDS, the sign-off run of the routed database and `signoff/pending`.
-- `make signoff` has not yet run in one piece from a clean checkout. The stages ran one after the other
-  in one checkout.
-- Setup at global route misses by 60.6 ps in the mapper, next to a routing hot spot around its point
-  table (x = 330 to 342 um), and the standard cells fill 54% of the core less macros against 48%.
-- Hold: the scan chains are stitched by location without regard to clock branches, so neighbouring
-  flops on different branches cost about 18,000 hold buffers, and a few scan inputs are left failing.
-- Two stream queue SRAMs (queues 5 and 6) are clocked 7 to 9 ps after the registers' mean instead of
-  40 ps ahead (R8), and the other 19 are 6 to 51 ps ahead, because the free clock tree hardly reaches
-  the west end of the strip.
+- Detailed routing of the second pass, the ECO stage, fill, the GDS, the sign-off run of the routed
+  database, `signoff/pending`, power and IR drop, and the routed picture.
+- `make signoff` has not yet run to its end. The second pass runs it from an empty build in one
+  checkout, restarted twice between stages to change what came next (`runs/second_full_pass.rst`).
+- Detailed routing is slow: the first iteration of the second pass took 85 minutes on 14 threads and
+  left 46,980 violations, more than half of them on M2 (end-of-line keep-out, shorts, rechecks), around
+  the mapper's point table (x = 330 to 342 um). The next changes are to spread the point table and to
+  keep more of M2 free in global routing.
+- Setup at global route of the first pass missed by 60.6 ps in the mapper, and the second pass no
+  longer repairs at global route; setup is left to the ECO stage after detailed routing, which swaps
+  threshold voltages only (`flow/eco.tcl`), since repairs that change wires failed on a routed test
+  block.
+- Four SRAMs (stream queues 0, 1 and 7 and LDPC parity memory 2) are clocked 24 to 36 ps after the
+  registers' mean in the second pass instead of 40 ps ahead (R8).
 - The cell count is 1.6 times the plan's 50,000, so the strip is 98.8 um tall (4.2:1) where the plan
   had 70 um (6:1) (design review R17).
 - The design review's proposed rows (R9 to R16), among them the 8-bit DVB-S2X PLS code (R12), which the
@@ -84,7 +93,7 @@ command, which is the project's sign-off.
 | `make model` | the reference model's self-test |
 | `make cases` | writes the test cases again and fails if they differ from the committed ones |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
 | `make signoff` | the flow to GDS, then `signoff run` in both modes at every corner and the project's own checks on the final database |
 | `make routed-check` | the floorplan check again on the routed database, with skew and insertion delay at the port registers, the threshold voltage mix and the buffers at SRAM inputs |
 | `make check` | holds the placed design to the floorplan and scan targets |
