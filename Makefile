@@ -23,11 +23,13 @@ FLOORPLAN_INPUTS := constraints/llucmajor_fec_func.sdc flow/floorplan.tcl flow/s
 	flow/scan_replace.tcl flow/scan.tcl
 PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/scan.tcl flow/report_place.tcl flow/strip.tcl
 CTS_INPUTS := flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/strip.tcl
-ROUTE_INPUTS := flow/route_pre.tcl flow/route.mk
+GRT_INPUTS := flow/route_pre.tcl flow/grt.mk
+ROUTE_INPUTS := flow/route.mk
 ECO_INPUTS := flow/eco.tcl flow/eco.mk
 FINISH_INPUTS := flow/final_pre.tcl
 
-# settings of the routing stage and of the timing ECO on the routed database
+# settings of the routing stages and of the timing ECO on the routed database
+include flow/grt.mk
 include flow/route.mk
 include flow/eco.mk
 
@@ -39,7 +41,7 @@ include flow/eco.mk
 # fresh checkout or a touched file does not rebuild.
 hash = $$(cat $(1) | sha256sum | cut -c1-16)
 
-.PHONY: all synth floorplan place cts route eco finish gds check clean
+.PHONY: all synth floorplan place cts grt route eco finish gds check clean
 
 all: place
 
@@ -89,20 +91,33 @@ check:
 cts: place
 	@hash=$$(cat $(STAMPS)/place)$(call hash,$(CTS_INPUTS)); \
 	if [ "$$(cat $(STAMPS)/cts 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/4_cts.odb ]; then \
-		rm -f $(STAMPS)/cts $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/finish; \
+		rm -f $(STAMPS)/cts $(STAMPS)/grt $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/finish; \
 		$(ORFS) clean_cts clean_route clean_finish >/dev/null; \
 		$(ORFS) do-cts && echo $$hash > $(STAMPS)/cts; \
 	else \
 		echo "cts: up to date"; \
 	fi
 
-route: cts
-	@hash=$$(cat $(STAMPS)/cts)$(call hash,$(ROUTE_INPUTS)); \
-	if [ "$$(cat $(STAMPS)/route 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/5_route.odb ]; then \
-		rm -f $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/finish; \
+# Global and detailed routing are stages of their own, so that a stopped detailed route starts
+# again from the saved 5_1_grt.odb.
+grt: cts
+	@hash=$$(cat $(STAMPS)/cts)$(call hash,$(GRT_INPUTS)); \
+	if [ "$$(cat $(STAMPS)/grt 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/5_1_grt.odb ]; then \
+		rm -f $(STAMPS)/grt $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/finish; \
 		$(ORFS) clean_route clean_finish >/dev/null; \
 		$(ORFS) NUM_CORES=$(ROUTE_CORES) SKIP_INCREMENTAL_REPAIR=$(ROUTE_SKIP_INCREMENTAL_REPAIR) \
-			DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) do-route && echo $$hash > $(STAMPS)/route; \
+			do-5_1_grt && echo $$hash > $(STAMPS)/grt; \
+	else \
+		echo "grt: up to date"; \
+	fi
+
+route: grt
+	@hash=$$(cat $(STAMPS)/grt)$(call hash,$(ROUTE_INPUTS)); \
+	if [ "$$(cat $(STAMPS)/route 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/5_route.odb ]; then \
+		rm -f $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/finish; \
+		$(ORFS) clean_finish >/dev/null; \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+			do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && echo $$hash > $(STAMPS)/route; \
 	else \
 		echo "route: up to date"; \
 	fi

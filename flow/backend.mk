@@ -13,10 +13,7 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/route_pre.tcl
-# The first pass's detailed routing had 33,559 violations at 80% of its first iteration after
-# 50 minutes. The iterations are bounded so that the stage ends within the session, and what
-# is left shows in sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION = 20
+# the routing stage's own settings are in flow/route.mk
 
 # finish
 export PRE_FINAL_REPORT_TCL = flow/final_pre.tcl

@@ -1,15 +1,7 @@
-# Settings of the routing stage, given on the stage's command line so that they override
-# flow/backend.mk and a change to them reruns routing alone.
+# Settings of the detailed routing stage, given on the stage's command line so that a change to
+# them reruns detailed routing alone.
 
-# The global route stage's own repair_design and repair_timing are skipped. With global-route
-# parasitics, repair_design rerouted the congested channel around the mapper's point table for
-# every net it touched, and took 4 minutes per 1,000 of the block's 96,000 nets (130 minutes
-# projected). Setup and hold were repaired after the clock tree, the scan enable is buffered
-# before global routing (flow/route_pre.tcl), and setup is repaired again after detailed
-# routing by the ECO stage (flow/eco.tcl).
-ROUTE_SKIP_INCREMENTAL_REPAIR = 1
-
-# Detailed routing iterations. The first pass of the frozen RTL had 33,559 violations at 80% of
-# its first iteration after 50 minutes, so the stage is bounded to end within a session, and
-# what is left shows in sign-off's routing check.
+# Detailed routing iterations. In the second pass the first iteration took 85 minutes on 14
+# threads and left 46,980 violations, and the second had done 20% after 11 minutes, so the stage
+# is bounded, and what is left shows in sign-off's routing check.
 ROUTE_END_ITERATION = 12

@@ -11,16 +11,11 @@ estimate_parasitics -placement
 repair_design -verbose
 detailed_placement
 
-# Hold repair after global routing kept adding buffers on a few scan inputs that gained nothing
-# from them, for hours: the total stopped at -778 ps after about 1,900 buffers, and an iteration
-# limit does not bind hold repair. The stage's buffers are capped here, and what repair leaves
-# shows at sign-off.
-rename ::repair_timing_helper ::repair_timing_unbounded
-proc ::repair_timing_helper {args} {
-  if {[catch {::repair_timing_unbounded -max_buffer_percent 2 {*}$args} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    puts "hold repair stopped at its buffer cap: $message"
-  }
-}
+# Global routing keeps more of M2 to M4 free. In the second pass, with the platform's 25% on every
+# layer, global routing filled M2 to 50.6%, M3 to 44.4% and M4 to 38.5% while M5 to M7 stayed under
+# 13%, and the first iteration of detailed routing then left 46,980 violations, 26,500 of them on
+# M2 and 12,000 on M3. Less capacity on the low layers sends longer nets up.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.25
