@@ -78,3 +78,31 @@ Detailed routing started on 14 threads. Its first iteration was 90% done after 5
         elapsed time = 00:46:59, memory = 34008.07 (MB).
     Completing 90% with 27427 violations.
         elapsed time = 00:51:21, memory = 33686.44 (MB).
+    [INFO DRT-0199]   Number of violations = 46980.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    543      0    334      0     66      0     32      0
+    EOL                  0      0   2271      0    649      0    348      0     51      0     12      0      9
+    Metal Spacing      277      0   1103      0   3310      0   1043      0    342      0    179      0     35
+    Recheck             32      0   6989      0   4542      0   1106      0    175      0     46      0     10
+    Short                0      1   4203    211   1382     39    876     48    164      7    126      1     14
+    eolKeepOut           0      0  11946      0   2174      0   1837      0    327      0     93      0     27
+    [INFO DRT-0267] cpu time = 12:54:43, elapsed time = 01:24:36, memory = 33090.82 (MB), peak = 36349.67 (MB)
+
+The first iteration took 85 minutes. The second had done 20% after 11 minutes and had not reported
+30% after 28, so the stage would have run far past the session at this rate, and it was stopped.
+Global routing had left the upper layers nearly empty::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              677402        342737           50.60%             0 /  0 /  0
+    M3              962839        427911           44.44%             0 /  0 /  0
+    M4              742109        285392           38.46%             0 /  0 /  0
+    M5              881371         87179            9.89%             0 /  0 /  0
+    M6              704530         88003           12.49%             0 /  0 /  0
+    M7              707053         17195            2.43%             0 /  0 /  0
+
+More than half of the violations (26,500) are on M2 and 12,000 on M3. The next pass (commit
+9dba731) places at a target density of 0.52 instead of 0.60, since the point table packed into a hot
+spot while the core less macros is only 46% full, and global routing takes 50%, 40% and 30% of M2,
+M3 and M4 away instead of the platform's 25%, to send longer nets to M5 to M7. Global and detailed
+routing became stages of their own, so that a stopped detailed route starts again from the saved
+global route.
