@@ -16,10 +16,12 @@ central channel, data flowing west to east), drawn by `flow/place_image.py` from
 
 The design is **not signed off**. The RTL is frozen at commit 70611c5 for the base implementation. Its
 first full pass reached global routing (`runs/first_full_pass.rst`). A second pass from an empty
-build, with the scan chains stitched by clock branch, went through the clock tree and global routing
-and was in detailed routing at this commit (`runs/second_full_pass.rst`). No GDS, no sign-off run of a
-routed database and no power or IR-drop figure exist yet, so the timing figures below are estimates
-before detailed routing. The ECO to 1.10 GHz has not started.
+build, with the scan chains stitched by clock branch, went through the clock tree and global routing,
+and its detailed route was stopped in its second iteration after the first had left 46,980
+violations (`runs/second_full_pass.rst`). A third pass, placed at a lower density and globally routed
+with more of M2 to M4 kept free, was running at this commit. No GDS, no sign-off run of a routed
+database and no power or IR-drop figure exist yet, so the timing figures below are estimates before
+detailed routing. The ECO to 1.10 GHz has not started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,14 +63,16 @@ Closed:
   chains on the clock tree database of the second pass.
 
 Open:
-- Detailed routing of the second pass, the ECO stage, fill, the GDS, the sign-off run of the routed
-  database, `signoff/pending`, power and IR drop, and the routed picture.
-- `make signoff` has not yet run to its end. The second pass runs it from an empty build in one
-  checkout, restarted twice between stages to change what came next (`runs/second_full_pass.rst`).
-- Detailed routing is slow: the first iteration of the second pass took 85 minutes on 14 threads and
-  left 46,980 violations, more than half of them on M2 (end-of-line keep-out, shorts, rechecks), around
-  the mapper's point table (x = 330 to 342 um). The next changes are to spread the point table and to
-  keep more of M2 free in global routing.
+- Detailed routing, the ECO stage, fill, the GDS, the sign-off run of the routed database,
+  `signoff/pending`, power and IR drop, and the routed picture.
+- `make signoff` has not yet run to its end. The second pass ran it from an empty build in one
+  checkout, restarted between stages to change what came next (`runs/second_full_pass.rst`).
+- Detailed routing is the obstacle: in the second pass its first iteration took 85 minutes on 14
+  threads and left 46,980 violations, 26,500 of them on M2 and 12,000 on M3, around the mapper's point
+  table (x = 330 to 342 um), while global routing had left M5 to M7 under 13% used. The third pass
+  places at a target density of 0.52 instead of 0.60 and keeps 50%, 40% and 30% of M2, M3 and M4 free
+  in global routing. Its placed setup estimate at SS with ideal clocks is -58.1 ps (TNS -5,253 ps),
+  against -13.5 ps (TNS -66 ps) at 0.60 in the first pass, so the spreading costs timing.
 - Setup at global route of the first pass missed by 60.6 ps in the mapper, and the second pass no
   longer repairs at global route; setup is left to the ECO stage after detailed routing, which swaps
   threshold voltages only (`flow/eco.tcl`), since repairs that change wires failed on a routed test
@@ -93,7 +97,7 @@ command, which is the project's sign-off.
 | `make model` | the reference model's self-test |
 | `make cases` | writes the test cases again and fails if they differ from the committed ones |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stages to GDS, each rerun only when its inputs' content changes |
 | `make signoff` | the flow to GDS, then `signoff run` in both modes at every corner and the project's own checks on the final database |
 | `make routed-check` | the floorplan check again on the routed database, with skew and insertion delay at the port registers, the threshold voltage mix and the buffers at SRAM inputs |
 | `make check` | holds the placed design to the floorplan and scan targets |
