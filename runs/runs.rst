@@ -16,10 +16,13 @@ Frozen RTL, first pass      clock tree            -0.9   -0.9   -29.7   n/a     
 Frozen RTL, first pass      global route          -60.6  -322   -39.9   0         n/a        14,643 um2
 Second pass                 clock tree            -1.3   -1.5   +8.8    n/a       n/a        n/a
 Second pass                 global route          n/a    n/a    n/a     0         n/a        n/a
+Third pass                  placement             -58.1  -5253  n/a     n/a       n/a        12,605 um2
+Third pass                  clock tree            +0.7   0      +9.8    n/a       n/a        n/a
 ==========================  ====================  =====  =====  ======  ========  =========  ===========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
-branch, routing from an empty build" and "Clock tree and SRAM clock taps"; the clock tree rows are at
+branch, routing from an empty build", "Third pass: lower placement density, upper layers for global
+routing" and "Clock tree and SRAM clock taps"; the clock tree rows are at
 placement parasitics. The second pass's global route stage no longer repairs or reports timing. The records are "Turned SRAM pin access and supply", "First placement of the full design", "Bench,
 mutants and coverage on the full RTL", "Placement at 60 lanes from a clean checkout", "Four-state
 reset simulation of the netlist" (which fails, with its cause) and "Scan shift through every chain". Pass 1 of the

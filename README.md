@@ -19,15 +19,16 @@ first full pass reached global routing (`runs/first_full_pass.rst`). A second pa
 build, with the scan chains stitched by clock branch, went through the clock tree and global routing,
 and its detailed route was stopped in its second iteration after the first had left 46,980
 violations (`runs/second_full_pass.rst`). A third pass, placed at a lower density and globally routed
-with more of M2 to M4 kept free, was running at this commit. No GDS, no sign-off run of a routed
+with more of M2 to M4 kept free, met setup and hold after its clock tree at placement parasitics and
+was in global routing at this commit (`runs/third_pass.rst`). No GDS, no sign-off run of a routed
 database and no power or IR-drop figure exist yet, so the timing figures below are estimates before
 detailed routing. The ECO to 1.10 GHz has not started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.05 GHz (0.952 ns) | after global routing, SS: WNS -60.6 ps, TNS -322 ps over 8 endpoints (mapper FIFO and frame-buffer addresses); after the clock tree of the second pass, placement parasitics: -1.3 ps | first and second pass |
+| Core clock, base | 1.05 GHz (0.952 ns) | after global routing, SS: WNS -60.6 ps, TNS -322 ps over 8 endpoints (mapper FIFO and frame-buffer addresses); after the clock tree at placement parasitics: -1.3 ps (second pass), +0.7 ps (third pass) | first, second and third pass |
 | Core clock after the ECO | 1.10 GHz (0.909 ns) | not started | |
-| Hold | met at SS and FF | after the clock tree of the second pass, placement parasitics, FF: +8.8 ps with 7,865 hold buffers (16,160 in the first pass) | second pass |
+| Hold | met at SS and FF | after the clock tree at placement parasitics, FF: +8.8 ps with 7,865 hold buffers (second pass; 16,160 in the first), +9.8 ps with 8,223 (third pass) | second and third pass |
 | Encode time x lanes | at most 720,000 | 6,064 x 60 = 363,840 | bench, workload (70611c5) |
 | Output cycles per symbol | at most 2.0 | 290,015 / 145,008 = 1.99999 | bench, workload (70611c5) |
 | Cells | about 50,000 planned | 87,848 at synthesis, 82,151 placed; 104,688 after the clock tree, hold repair and global routing in the first pass; 92,944 (13,689 um2) after the clock tree of the second pass | first and second pass |
@@ -42,8 +43,8 @@ detailed routing. The ECO to 1.10 GHz has not started.
 The bench figures come from commit 70611c5, and the mutant and coverage figures from the model, case,
 bench, coverage and mutant steps of CI run on a clean clone of commit 9ff5c7b, whose RTL is the frozen
 one. The layout figures come from the first full pass of the same RTL with the flow scripts of commit
-28ffe77, and from the second pass with those of commits 5f48fab (to the clock tree) and 4fd0304
-(routing). The runs are described in `runs/`, whose table lists every run that decided something.
+28ffe77, from the second pass with those of commits 5f48fab (to the clock tree) and 4fd0304
+(routing), and from the third pass with those of commit 9dba731. The runs are described in `runs/`, whose table lists every run that decided something.
 The SRAM views are typical only, so their timing figures are estimates.
 
 ## What is closed and what is open
