@@ -44,3 +44,39 @@ From the stage's log (``4_1_cts``, 13.7 minutes on 8 threads)::
 Setup and hold are met at placement parasitics after repair (hold with 9.75 ps of the 10 ps margin).
 The SRAM clock leads on the registers' mean range from -23.6 to +50.8 ps; stream queues 0, 1 and 4
 are clocked after the mean (FLW-0020).
+
+Global routing
+--------------
+
+With the scan enable buffered first (``flow/route_pre.tcl``) and no repair in the stage, global
+routing took 61 minutes (3,656 s on 14 threads), more than the second pass's 34, in three rounds of
+extra iterations, and ended with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              449411        277529           61.75%             0 /  0 /  0
+    M3              737786        402382           54.54%             0 /  0 /  0
+    M4              663293        347864           52.44%             0 /  0 /  0
+    M5              881371        151539           17.19%             0 /  0 /  0
+    M6              704530        129015           18.31%             0 /  0 /  0
+    M7              707053         19604            2.77%             0 /  0 /  0
+    Total          4143444       1327933           32.05%             0 /  0 /  0
+
+Against the second pass, demand on M2 fell by 19% (342,737 to 277,529) and on M3 by 6%, and rose on
+M4 to M6; the total rose by 6%, since spread cells need longer wires.
+
+A side run on 3 threads routed the second pass's clock tree database (placed at 0.60) with the
+same layer settings, to separate the two changes. It also ended with no overflow, and with less
+demand than the third pass on every layer but M6::
+
+    M2              449153        259303           57.73%             0 /  0 /  0
+    M3              737786        377015           51.10%             0 /  0 /  0
+    M4              663293        318626           48.04%             0 /  0 /  0
+    M5              881371        145628           16.52%             0 /  0 /  0
+    M6              704530        137102           19.46%             0 /  0 /  0
+    M7              707053         32788            4.64%             0 /  0 /  0
+    Total          4143186       1270462           30.66%             0 /  0 /  0
+
+So the layer settings alone moved the load off M2, and the lower density added wire and cost about 45
+ps of placed setup (-13.5 to -58.1 ps). Whether the lower density helps detailed routing around the point table is
+known only from detailed routing, which started on this database at commit 228ddcc and had not
+finished when this record was written.

@@ -19,8 +19,8 @@ first full pass reached global routing (`runs/first_full_pass.rst`). A second pa
 build, with the scan chains stitched by clock branch, went through the clock tree and global routing,
 and its detailed route was stopped in its second iteration after the first had left 46,980
 violations (`runs/second_full_pass.rst`). A third pass, placed at a lower density and globally routed
-with more of M2 to M4 kept free, met setup and hold after its clock tree at placement parasitics and
-was in global routing at this commit (`runs/third_pass.rst`). No GDS, no sign-off run of a routed
+with more of M2 to M4 kept free, met setup and hold after its clock tree at placement parasitics,
+routed globally with no overflow, and was in detailed routing at this commit (`runs/third_pass.rst`). No GDS, no sign-off run of a routed
 database and no power or IR-drop figure exist yet, so the timing figures below are estimates before
 detailed routing. The ECO to 1.10 GHz has not started.
 
