@@ -76,7 +76,7 @@ demand than the third pass on every layer but M6::
     M7              707053         32788            4.64%             0 /  0 /  0
     Total          4143186       1270462           30.66%             0 /  0 /  0
 
-So the layer settings alone moved the load off M2, and the lower density added wire and cost about 45
-ps of placed setup (-13.5 to -58.1 ps). Whether the lower density helps detailed routing around the point table is
-known only from detailed routing, which started on this database at commit 228ddcc and had not
-finished when this record was written.
+So the layer settings alone moved the load off M2, and the lower density added wire and cost about
+45 ps of placed setup (-13.5 to -58.1 ps). Whether the lower density helps detailed routing around
+the point table is known only from detailed routing, which started on this database at commit
+228ddcc and had not finished when this record was written.
