@@ -80,3 +80,16 @@ So the layer settings alone moved the load off M2, and the lower density added w
 45 ps of placed setup (-13.5 to -58.1 ps). Whether the lower density helps detailed routing around
 the point table is known only from detailed routing, which started on this database at commit
 228ddcc and had not finished when this record was written.
+
+Detailed routing
+----------------
+
+Detailed routing of this database started on 14 threads. Its first iteration, against the second
+pass's at the same points, from the two logs:
+
+==========  ==========================  ==========================
+Done        Second pass                 Third pass
+==========  ==========================  ==========================
+40%         10,317 violations, 9.7 min  7,514 violations, 7.5 min
+70%         20,232 violations, 29.3 min 14,368 violations, 25.0 min
+==========  ==========================  ==========================
