@@ -87,9 +87,9 @@ Detailed routing
 Detailed routing of this database started on 14 threads. Its first iteration, against the second
 pass's at the same points, from the two logs:
 
-==========  ==========================  ==========================
-Done        Second pass                 Third pass
-==========  ==========================  ==========================
-40%         10,317 violations, 9.7 min  7,514 violations, 7.5 min
-70%         20,232 violations, 29.3 min 14,368 violations, 25.0 min
-==========  ==========================  ==========================
+==========  ============================  ============================
+Done        Second pass                   Third pass
+==========  ============================  ============================
+40%         10,317 violations, 9.7 min    7,514 violations, 7.5 min
+70%         20,232 violations, 29.3 min   14,368 violations, 25.0 min
+==========  ============================  ============================
