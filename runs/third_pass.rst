@@ -92,4 +92,10 @@ Done        Second pass                   Third pass
 ==========  ============================  ============================
 40%         10,317 violations, 9.7 min    7,514 violations, 7.5 min
 70%         20,232 violations, 29.3 min   14,368 violations, 25.0 min
+80%         27,427 violations, 47.0 min   19,507 violations, 43.8 min
+90%         27,427 violations, 51.4 min   19,507 violations, 47.3 min
 ==========  ============================  ============================
+
+The second pass's first iteration ended at 85 minutes with 46,980 violations; the third pass's had
+not ended when this record was written. The stage's database is saved after global routing
+(``5_1_grt.odb``), so detailed routing restarts from there.

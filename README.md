@@ -73,7 +73,9 @@ Open:
   table (x = 330 to 342 um), while global routing had left M5 to M7 under 13% used. The third pass
   places at a target density of 0.52 instead of 0.60 and keeps 50%, 40% and 30% of M2, M3 and M4 free
   in global routing. Its placed setup estimate at SS with ideal clocks is -58.1 ps (TNS -5,253 ps),
-  against -13.5 ps (TNS -66 ps) at 0.60 in the first pass, so the spreading costs timing.
+  against -13.5 ps (TNS -66 ps) at 0.60 in the first pass, so the spreading costs timing. Its
+  detailed route had 19,507 violations at 90% of the first iteration after 47 minutes, against
+  27,427 after 51 in the second pass, and had not finished at this commit.
 - Setup at global route of the first pass missed by 60.6 ps in the mapper, and the second pass no
   longer repairs at global route; setup is left to the ECO stage after detailed routing, which swaps
   threshold voltages only (`flow/eco.tcl`), since repairs that change wires failed on a routed test
