@@ -89,7 +89,7 @@ Detailed routing started on 14 threads. Its first iteration was 90% done after 5
     [INFO DRT-0267] cpu time = 12:54:43, elapsed time = 01:24:36, memory = 33090.82 (MB), peak = 36349.67 (MB)
 
 The first iteration took 85 minutes. The second had done 20% after 11 minutes and had not reported
-30% after 28, so the stage would have run far past the session at this rate, and it was stopped.
+30% after 28, so at this rate the stage would have run for many hours more, and it was stopped.
 Global routing had left the upper layers nearly empty::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
