@@ -25,7 +25,7 @@ PLACE_INPUTS := flow/pins.tcl flow/scan_stitch.tcl flow/scan.tcl flow/report_pla
 CTS_INPUTS := flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/strip.tcl
 GRT_INPUTS := flow/route_pre.tcl flow/grt.mk
 ROUTE_INPUTS := flow/route.mk
-ECO_INPUTS := flow/eco.tcl flow/eco.mk
+ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco.mk
 FINISH_INPUTS := flow/final_pre.tcl
 
 # settings of the routing stages and of the timing ECO on the routed database
@@ -123,14 +123,17 @@ route: grt
 	fi
 
 # The ECO starts from the detailed-routed database before fill (5_2_route.odb) and writes the
-# 5_route.odb that the finish stage reads, so that it can run again without routing again.
+# 5_route.odb that the finish stage reads, so that it can run again without routing again. Its
+# first session finds the swaps on the extracted database, the second applies them to a fresh
+# copy, since extraction drops the router's patches.
 eco: route
 	@hash=$$(cat $(STAMPS)/route)$(call hash,$(ECO_INPUTS)); \
 	if [ "$$(cat $(STAMPS)/eco 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/5_route.odb ]; then \
 		rm -f $(STAMPS)/eco $(STAMPS)/finish; \
 		$(ORFS) clean_finish >/dev/null; \
 		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && echo $$hash > $(STAMPS)/eco; \
+			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
+		$(ORFS) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && echo $$hash > $(STAMPS)/eco; \
 	else \
 		echo "eco: up to date"; \
 	fi

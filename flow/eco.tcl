@@ -3,9 +3,12 @@
 # It reads the detailed-routed database before filler cells (5_2_route.odb), extracts it, and
 # repairs setup at both corners by threshold voltage swaps alone. The LVT, RVT and SLVT flavours
 # of an ASAP7 cell share their outline and pins, so a swap moves no cell and changes no wire, and
-# the routing stays as the router left it. Filler cells then go in, and the result is written as
-# 5_route.odb, the database that the finish stage reads. Every run starts again from
-# 5_2_route.odb, so the stage can be repeated with other settings without routing again.
+# the routing stays as the router left it. The swaps are written to 5_4_eco_swaps.txt, and
+# flow/eco_apply.tcl applies them in a fresh session to 5_2_route.odb, adds the filler cells and
+# writes 5_route.odb, the database that the finish stage reads. This session writes no
+# database, because extract_parasitics drops the router's patches from the database it reads.
+# Every run starts again from 5_2_route.odb, so the stage can be repeated with other settings
+# without routing again.
 #
 # Repairs that change wires are not used: on a routed database, rebuffering stopped on global
 # routes that the database does not hold in full (RSZ-0074), pin swaps crashed the router's
@@ -42,6 +45,14 @@ proc eco_extract {tag} {
   puts "eco: $tag hold failing endpoints [sta::endpoint_violation_count min]"
 }
 
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 proc cell_outlines {} {
   set outlines {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -55,6 +66,7 @@ define_process_corner -ext_model_index 0 X
 eco_extract before
 
 set before [cell_outlines]
+set masters_before [cell_masters]
 if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
     -repair_tns 100 -verbose} message]} {
   error "eco: setup repair failed: $message"
@@ -80,10 +92,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: cells by flavour after the swaps: LVT [dict get $counts L], RVT [dict get $counts R], SLVT [dict get $counts SL]"
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-eco_extract after
+# the swaps, one Tcl list {instance master} a line, for flow/eco_apply.tcl
+set swaps 0
+set out [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+dict for {name master} [cell_masters] {
+  if {[dict get $masters_before $name] ne $master} {
+    puts $out [list $name $master]
+    incr swaps
+  }
+}
+close $out
+puts "eco: $swaps cells swapped"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Swaps change pin capacitances and cell delays, not wires, so the extracted parasitics still hold.
+puts "eco: timing after the swaps"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+puts "eco: after setup failing endpoints [sta::endpoint_violation_count max]"
+puts "eco: after hold failing endpoints [sta::endpoint_violation_count min]"
