@@ -56,10 +56,11 @@ routed-check:
 		--settings flow/config.mk --settings flow/backend.mk --routed $(ROUTED_REPORTS)/6_routed_figures.txt
 
 # Sign-off of the routed block: the command at every corner in both modes, then the project's
-# own scripts on the final database. Every step runs, and the summary counts the failures.
+# own scripts on the final database. Every step runs, and the summary counts the failures. The
+# command's figures go to runs/signoff.csv (--record), which is committed after a deciding run.
 signoff: finish
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory routed-check || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESULTS)/6_final.odb || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory fourstate FOURSTATE_ODB=$(RESULTS)/6_final.odb FOURSTATE_OUT=build/fourstate_final || failed=$$((failed + 1)); \
