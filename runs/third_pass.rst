@@ -96,6 +96,25 @@ Done        Second pass                   Third pass
 90%         27,427 violations, 51.4 min   19,507 violations, 47.3 min
 ==========  ============================  ============================
 
-The second pass's first iteration ended at 85 minutes with 46,980 violations; the third pass's had
-not ended when this record was written. The stage's database is saved after global routing
-(``5_1_grt.odb``), so detailed routing restarts from there.
+The first iteration ended after 94 minutes with 35,748 violations, against 46,980 after 85 minutes
+in the second pass (24% fewer). Its last tenth took 37 minutes, on one thread for most of it. By
+layer and kind, from the stage's log (commit 92e2a4b, 14 threads)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    383      0    376      0     61      0     37      0
+    EOL                  0   1494      0    249      0    248      0     53      0     18      0      7
+    Metal Spacing      296    752      0   2130      0    978      0    363      0    217      0     38
+    Recheck             34   6382      0   3923      0   1074      0    263      0     69      0     20
+    Short                0   2222     92    591     28    688     34    251      9    158      6     35
+    eolKeepOut           0   9519      0    895      0   1340      0    282      0    105      0     27
+
+M2 still holds 20,370 of them (57%), mostly end-of-line keep-out (9,519) and markers left for
+recheck (6,382); M3 has 7,788 (was 12,000).
+
+The second iteration had reported 20% after 8 minutes. From then on openroad ran on one thread,
+so one worker, one tile of the die, held the iteration; after 24 more minutes with no progress the
+stage was stopped, as the second pass's had been at the same point. The stage was then bounded to
+fewer iterations (``flow/route.mk``) and started again from ``5_1_grt.odb``. Its first bound,
+``DETAILED_ROUTE_END_ITERATION = 1``, still runs the second iteration: the router's end iteration
+counts from 0 and is the last one run.
