@@ -19,6 +19,7 @@ Second pass                 global route          n/a    n/a    n/a     0       
 Third pass                  placement             -58.1  -5253  n/a     n/a       n/a        12,605 um2
 Third pass                  clock tree            +0.7   0      +9.8    n/a       n/a        n/a
 Third pass                  global route          n/a    n/a    n/a     0         n/a        n/a
+Third pass                  detailed route, it 0  n/a    n/a    n/a     n/a       35,748     n/a
 ==========================  ====================  =====  =====  ======  ========  =========  ===========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock

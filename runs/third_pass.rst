@@ -118,3 +118,24 @@ stage was stopped, as the second pass's had been at the same point. The stage wa
 fewer iterations (``flow/route.mk``) and started again from ``5_1_grt.odb``. Its first bound,
 ``DETAILED_ROUTE_END_ITERATION = 1``, still runs the second iteration: the router's end iteration
 counts from 0 and is the last one run.
+
+With that bound (commit d42df91, ``flow/route.mk``), the first iteration ran again as before and
+ended with the same 35,748 violations, and the second went on:
+
+==========  ======================  ==========
+Done        Violations              Elapsed
+==========  ======================  ==========
+10%         35,748                  3.2 min
+20%         35,748                  8.0 min
+30%         26,754                  35.5 min
+50%         26,754                  49.2 min
+60%         20,110                  71.7 min
+70%         20,110                  76.3 min
+==========  ======================  ==========
+
+Between 20% and 30%, and again after 70%, openroad ran on one thread for over 20 minutes. A stack
+sample (gdb, all threads) taken in the second stall showed the one busy thread in a router worker's
+net set-up for maze routing (``FlexDRWorker::mazeNetInit`` under ``route_queue``), so a single tile
+with many nets or shapes holds each iteration. The router writes its marker report, which would
+place that tile, only when the stage ends; the stage had not ended when this record was written.
+

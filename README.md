@@ -20,9 +20,12 @@ build, with the scan chains stitched by clock branch, went through the clock tre
 and its detailed route was stopped in its second iteration after the first had left 46,980
 violations (`runs/second_full_pass.rst`). A third pass, placed at a lower density and globally routed
 with more of M2 to M4 kept free, met setup and hold after its clock tree at placement parasitics,
-routed globally with no overflow, and was in detailed routing at this commit (`runs/third_pass.rst`). No GDS, no sign-off run of a routed
-database and no power or IR-drop figure exist yet, so the timing figures below are estimates before
-detailed routing. The ECO to 1.10 GHz has not started.
+routed globally with no overflow, and left 35,748 violations after the first detailed routing
+iteration (94 minutes on 14 threads). In each pass the second iteration stalled on one router
+worker, one tile of the die, for over 20 minutes at a time (`runs/third_pass.rst`). No detailed
+route has yet run to its end, so no GDS, no sign-off run of a routed database and no power or
+IR-drop figure exist, and the timing figures below are estimates before detailed routing. The
+ECO to 1.10 GHz has not started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +47,7 @@ The bench figures come from commit 70611c5, and the mutant and coverage figures 
 bench, coverage and mutant steps of CI run on a clean clone of commit 9ff5c7b, whose RTL is the frozen
 one. The layout figures come from the first full pass of the same RTL with the flow scripts of commit
 28ffe77, from the second pass with those of commits 5f48fab (to the clock tree) and 4fd0304
-(routing), and from the third pass with those of commit 9dba731. The runs are described in `runs/`, whose table lists every run that decided something.
+(routing), and from the third pass with those of commit 9dba731 (detailed routing bounded at commits 92e2a4b and d42df91). The runs are described in `runs/`, whose table lists every run that decided something.
 The SRAM views are typical only, so their timing figures are estimates.
 
 ## What is closed and what is open
@@ -57,25 +60,36 @@ Closed:
   runs on it, including a directed run for each case of the second review (R19 to R24).
 - Coverage and mutants pass, and coverage runs in CI.
 - The four-state reset simulation passes on the synthesized netlist (`make fourstate`).
+- Gate-level simulation: every bench run passes on the synthesized netlist of the third pass from
+  three random starts and from all ones (`signoff run --only gatesim`, at commit 92e2a4b, 1,222 s on
+  one core). Its half on the final netlist has not run, since there is no final database.
 - Flow stages from synthesis to GDS are written (`flow/`), each rerun only when its inputs' content
-  changes, with a timing ECO stage between detailed routing and fill (`make eco`). The first and
-  second passes of the frozen RTL ran through global routing.
+  changes, with a timing ECO stage between detailed routing and fill (`make eco`). The ECO finds
+  threshold voltage swaps on the extracted database and applies them to a fresh copy of the routed
+  database, since extraction drops the router's patches; that was tried on a small routed block,
+  not yet on this design. The first, second and third passes of the frozen RTL ran through global
+  routing.
 - Scan chains are stitched by location and clock branch; the scan shift simulation passes all eight
   chains on the clock tree database of the second pass.
 
 Open:
-- Detailed routing, the ECO stage, fill, the GDS, the sign-off run of the routed database,
-  `signoff/pending`, power and IR drop, and the routed picture.
+- Detailed routing to its end, the ECO stage, fill, the GDS, the sign-off run of the routed database,
+  `signoff/pending`, power and IR drop, the routed picture and the hand-off views.
 - `make signoff` has not yet run to its end. The second pass ran it from an empty build in one
   checkout, restarted between stages to change what came next (`runs/second_full_pass.rst`).
-- Detailed routing is the obstacle: in the second pass its first iteration took 85 minutes on 14
-  threads and left 46,980 violations, 26,500 of them on M2 and 12,000 on M3, around the mapper's point
-  table (x = 330 to 342 um), while global routing had left M5 to M7 under 13% used. The third pass
-  places at a target density of 0.52 instead of 0.60 and keeps 50%, 40% and 30% of M2, M3 and M4 free
-  in global routing. Its placed setup estimate at SS with ideal clocks is -58.1 ps (TNS -5,253 ps),
-  against -13.5 ps (TNS -66 ps) at 0.60 in the first pass, so the spreading costs timing. Its
-  detailed route had 19,507 violations at 90% of the first iteration after 47 minutes, against
-  27,427 after 51 in the second pass, and had not finished at this commit.
+- Detailed routing is the obstacle. In the second pass its first iteration took 85 minutes on 14
+  threads and left 46,980 violations, 26,500 of them on M2 and 12,000 on M3, while global routing
+  had left M5 to M7 under 13% used. The third pass places at a target density of 0.52 instead of
+  0.60 and keeps 50%, 40% and 30% of M2, M3 and M4 free in global routing; its first iteration took
+  94 minutes and left 35,748 violations (20,370 on M2). Its placed setup estimate at SS with ideal
+  clocks is -58.1 ps (TNS -5,253 ps), against -13.5 ps (TNS -66 ps) at 0.60 in the first pass, so the
+  spreading costs timing. In both passes the second iteration ran on one thread for over 20 minutes
+  at a time: in the third pass it reached 30% after 36 minutes (26,754 violations), 60% after 72
+  (20,110) and 70% after 76, then stalled again. A stack sample of the stalled router showed one
+  worker in its net set-up for maze routing. The tile is not yet known; the router's marker report,
+  written only at the end of the stage, would show it.
+- The flow's routing stage is bounded (`flow/route.mk`) to two iterations so that a session reaches
+  GDS; the violations left would then show in sign-off's routing, DRC and LVS checks.
 - Setup at global route of the first pass missed by 60.6 ps in the mapper, and the second pass no
   longer repairs at global route; setup is left to the ECO stage after detailed routing, which swaps
   threshold voltages only (`flow/eco.tcl`), since repairs that change wires failed on a routed test
