@@ -131,11 +131,13 @@ Done        Violations              Elapsed
 50%         26,754                  49.2 min
 60%         20,110                  71.7 min
 70%         20,110                  76.3 min
+90%         12,478                  109.5 min
 ==========  ======================  ==========
 
 Between 20% and 30%, and again after 70%, openroad ran on one thread for over 20 minutes. A stack
 sample (gdb, all threads) taken in the second stall showed the one busy thread in a router worker's
 net set-up for maze routing (``FlexDRWorker::mazeNetInit`` under ``route_queue``), so a single tile
 with many nets or shapes holds each iteration. The router writes its marker report, which would
-place that tile, only when the stage ends; the stage had not ended when this record was written.
+place that tile, only when the stage ends; the stage had not ended when this record was written,
+and it was stopped with the session.
 

@@ -85,7 +85,7 @@ Open:
   clocks is -58.1 ps (TNS -5,253 ps), against -13.5 ps (TNS -66 ps) at 0.60 in the first pass, so the
   spreading costs timing. In both passes the second iteration ran on one thread for over 20 minutes
   at a time: in the third pass it reached 30% after 36 minutes (26,754 violations), 60% after 72
-  (20,110) and 70% after 76, then stalled again. A stack sample of the stalled router showed one
+  (20,110) and 70% after 76, stalled again, and reached 90% after 110 minutes (12,478). A stack sample of the stalled router showed one
   worker in its net set-up for maze routing. The tile is not yet known; the router's marker report,
   written only at the end of the stage, would show it.
 - The flow's routing stage is bounded (`flow/route.mk`) to two iterations so that a session reaches
