@@ -168,6 +168,25 @@ minutes, because the check's random cycles never start a BCH frame::
 The configuration was left without it. The RTL of commit 8c97475 stores the count less 8, so the
 constant bit is a constant in the RTL as well; the check has not yet run on a database built from it.
 
+Fourth pass
+-----------
+
+``signoff run`` (1.6d) of a copy of the configuration with ``files.odb`` pointed at the fourth
+pass's clock tree database (``4_cts.odb``, RTL 8c97475, synthesis by ``flow/synth.tcl``),
+``--only rtl -j 1``, 140 s::
+
+    PASS  rtl          6 of 6 items passed, 140 s
+      registers: 15447 of 15447 registers' next states proved equal to the RTL
+      clocks:    15418 of 15418 registers' clocks and edges proved equal to the RTL
+      resets:    15418 of 15418 registers' resets and sets proved equal to the RTL
+      macros:    1545 of 1545 macro inputs proved equal to the RTL
+      outputs:   70 of 70 outputs proved equal to the RTL
+      note: compared only with scan_en = 0
+
+So with the flip-flops kept and the constant bit held as a constant in the RTL, the check proves
+every register on a database with stitched chains, a repaired placement and the clock tree. The
+routed and final databases have not been checked yet; the check runs again in ``make signoff``.
+
 Not checked
 -----------
 
