@@ -193,6 +193,50 @@ recheck markers, and M3 has the next most. The second iteration stood at 20,415 
 No marker report was written, so the places of the violations are not known. The next run starts again
 from the same global route, which the build folder keeps.
 
+Point table windows after the clock tree
+----------------------------------------
+
+The eight windows over 65% on the clock tree database lie at x = 406 to 456 um, y = 51 to 66 um. The
+cells whose centres fall in x = 405 to 456 um, y = 50 to 67 um (867 um2) were counted by module on
+``4_cts.odb`` (one OpenROAD session, one thread):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12
+
+   * - Cells
+     - Count
+     - um2
+   * - point table (``u_symbol_mapper.u_point_table``)
+     - 990
+     - 356.2
+   * - OAI22 (the table's read multiplexer)
+     - 471
+     - 68.7
+   * - BUFx2
+     - 619
+     - 45.1
+   * - OR4
+     - 135
+     - 13.8
+   * - the rest
+     - 
+     - about 56
+
+Of the 619 BUFx2, 566 are hold buffers on scan paths (393 drive a scan input, 173 the next hold
+buffer). Every scan input of the table was traced back through its buffers to the flop that drives
+it: 866 come from a flop of the same table entry (one clock gate), none of them buffered, and 656
+from another entry, 597 of them buffered. The chains cross between entries that often because the
+stitch cut each clock gate's flops by 20 um window and by band. The entries' gated clocks spread by
+up to 60 ps at the fast corner at placement parasitics with the clock wires on M5 (for example
+276 ps at ``g_entry[58]`` and 338 ps at ``g_entry[0]``), and each such hop then needs hold buffers.
+
+The stitch now keeps each clock gate's flops together, in one band and one run (branch commit
+f9ab431). Stitched again on the fourth pass's ``3_place.odb``, the chains cross between entries 61
+times instead of 656, and the chains hold 1,976 to 2,208 flops (673 on the ingress clock). The
+placement and clock tree have not run with it, so its effect on hold buffers and density is not
+measured; at most the 45 um2 of BUFx2 (5 points of the 867 um2) can go from these windows.
+
 Not done
 --------
 
