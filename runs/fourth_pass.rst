@@ -193,6 +193,48 @@ recheck markers, and M3 has the next most. The second iteration stood at 20,415 
 No marker report was written, so the places of the violations are not known. The next run starts again
 from the same global route, which the build folder keeps.
 
+Detailed routing to its end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make route`` ran again on the same global route (inputs of commit 40d9f48, 14 threads, no
+iteration bound) and ended with no violation after seven iterations, in 2 hours 53 minutes, with a
+peak of 36.8 GB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16
+
+   * - Iteration
+     - Violations after it
+     - Minutes
+   * - 0
+     - 27,764
+     - 40.3
+   * - 1
+     - 3,345
+     - 52.6
+   * - 2
+     - 2,082
+     - 34.0
+   * - 3
+     - 41
+     - 18.2
+   * - 4 (guide tiles)
+     - 3
+     - 7.8
+   * - 5 (guide tiles)
+     - 3
+     - 6.2
+   * - 6 (stubborn tiles)
+     - 0
+     - 13.8
+
+The first iteration repeated the earlier run's 27,764 exactly, at the same thread count. After the
+second, 1,275 of the 3,345 were end-of-line keep-out markers on M2 and 423 recheck markers on M2.
+Routed wire: 725,206 um (M2 147,886, M3 206,432, M4 194,506, M5 50,040, M6 124,386, M7 1,955 um),
+971,832 vias. The third pass's first iteration alone took 94 minutes, and its second was still at
+12,478 violations at 90% after 110 minutes.
+
 Point table windows after the clock tree
 ----------------------------------------
 
