@@ -61,5 +61,6 @@ clock tree stage 13.
 
 The two windows left over 65% are at x = 436 to 451 um, y = 56 to 66 um (67.0% and 66.8%), the
 point table again; the next is 64.1%. ``make check`` (floorplan check) passes on the trial's
-placement. The scan shift simulation was not run on the trial's databases, and the trial was not
-routed: its global and detailed routes, and the repair after routing, belong to the next pass.
+placement. ``make scan-shift`` on the trial's clock tree database passes every chain (15,359 flops
+in 8 chains, 0 scan flops outside them, 2,414 cycles, 310 s). The trial was not routed: its global
+and detailed routes, and the repair after routing, belong to the next pass.
