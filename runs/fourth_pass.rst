@@ -279,6 +279,38 @@ times instead of 656, and the chains hold 1,976 to 2,208 flops (673 on the ingre
 placement and clock tree have not run with it, so its effect on hold buffers and density is not
 measured; at most the 45 um2 of BUFx2 (5 points of the 867 um2) can go from these windows.
 
+Routed clock wires at the point table
+-------------------------------------
+
+Before the repair after routing, the routed and extracted database (``5_2_route.odb`` with the
+repair's own extraction, ``5_4_eco_before.spef``) misses hold by up to 80.9 ps at FF with the scan
+enable free, 861 endpoints at FF, 340 at TT and 87 at SS; the worst are the point table's data
+inputs. The worst path was read in one OpenROAD session (SS and FF loaded, one thread), with input
+pins shown:
+
+.. code-block:: text
+
+   launch  u_symbol_mapper.u_point_copy.write_data[23]/CLK   263.1 ps   (tap 5, four tree levels)
+   capture core_clk_gates_6_4/Y                               267.4 ps   slew   7.2 ps, 42.8 fF, 9 loads
+           g_entry[14].u_clock_gate.u_icg/CLK                352.2 ps   slew 255.6 ps, wire 84.8 ps
+           g_entry[14].u_clock_gate.u_icg/GCLK               378.7 ps
+           g_entry[14].value[23]/CLK                         411.4 ps
+   slack (hold, FF)                                          -80.9 ps
+
+The table's clock arrives 148 ps after that of the registers that load it, and 85 ps of it is the
+wire from one gate driver to one of its clock gates. At the clock tree stage, with clock wires
+estimated on M5, the same gates sat within about 60 ps of each other and hold was met. The global
+route guides of that net (``route.guide``) are 62 boxes on M2, 50 on M3, 15 on M4 and 2 on M5; a
+driver of 16 gates nearby (``core_clk_gates_6_1_out``) has 16, 16, 105 and 40. The global routing
+log names no clock layer range: the platform sets clock nets to M4 and above in the floorplan
+session only (its ``fastroute.tcl``), and the global routing session does not read it again. Clock
+nets were therefore free to use M2 and M3, whose resistance is far above the M5 estimate that the
+tree was balanced on. Other clock wires read in the same path show the same, at lower levels: the
+spine's middle buffer to a tap's delay cell has 87 ps of slew at FF.
+
+Fix: ``flow/route_pre.tcl`` sets the clock layer range again before global routing (branch
+``stitch-by-gate``).
+
 Not done
 --------
 
