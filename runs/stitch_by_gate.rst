@@ -1,5 +1,5 @@
-Scan stitch by clock gate, trial on the fourth pass
-===================================================
+Scan stitch by clock gate and clock layers, trial on the fourth pass
+====================================================================
 
 Why
 ---
@@ -62,5 +62,44 @@ clock tree stage 13.
 The two windows left over 65% are at x = 436 to 451 um, y = 56 to 66 um (67.0% and 66.8%), the
 point table again; the next is 64.1%. ``make check`` (floorplan check) passes on the trial's
 placement. ``make scan-shift`` on the trial's clock tree database passes every chain (15,359 flops
-in 8 chains, 0 scan flops outside them, 2,414 cycles, 310 s). The trial was not routed: its global
-and detailed routes, and the repair after routing, belong to the next pass.
+in 8 chains, 0 scan flops outside them, 2,414 cycles, 310 s).
+
+Clock layers at global routing
+------------------------------
+
+The fourth pass's routed point table clock was slow because global routing put clock nets on M2
+and M3 ("Fourth pass: the frozen RTL of 8c97475 on the 6:1 outline", section "Routed clock wires at
+the point table"). ``flow/route_pre.tcl`` now sets the clock layer range to M4 and above (commit
+e836bf6), and ``make grt`` ran on the trial's clock tree database (6 threads, where the pass uses
+14, so the figures may differ slightly at 14): no overflow, 18 minutes in all, 2 minutes 10 s of
+it in global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Fourth pass
+     - Trial
+   * - usage M2 / M3 / M4
+     - 60.8 / 45.4 / 54.9%
+     - 60.5 / 47.7 / 55.5%
+   * - usage M5 / M6 / M7
+     - 10.3 / 31.0 / 0.5%
+     - 11.6 / 31.3 / 0.7%
+   * - routed nets, total wire length
+     - 88,286, 897,228 um
+     - 86,427, 914,949 um
+   * - guide boxes of the gate driver nets (``core_clk_gates_*``), M1 / M2 / M3
+     - 199 / 251 / 239
+     - 201 / 201 / 201
+   * - guide boxes of the spine and tap nets, M1 / M2 / M3
+     - 88 / 91 / 91
+     - 93 / 100 / 100
+
+With the range set, the gate driver nets have as many boxes on M2 and on M3 as on M1, where each
+pin has one, so they reach their pins from above and run on M4 and higher; the fourth pass had 52
+more M2 boxes and 40 more M3 boxes on them. The spine and tap nets still have 7 boxes more on M2
+and M3 than on M1, which were not traced. The trial was not detailed-routed, so its routed clock delays and slews are not
+measured: its detailed route, the repair after routing and the sign-off run belong to the next
+pass.
