@@ -5,8 +5,11 @@ source [file join [file dirname [info script]] scan.tcl]
 # half of its band and back west along the upper half, so it starts and ends near its pins on the
 # west edge. The ingress clock's flops form the last chain, so no chain crosses clocks.
 #
-# Within a band, the flops that share a clock net (one clock gate's output, or the free clock) and
-# lie within the same 20 um window in x are stitched one after the other. The first
+# Within a band, the flops of one clock gate are stitched one after the other, and so are the
+# free clock's flops that lie within the same 20 um window in x. A clock gate's flops are kept in
+# one band as well. The fourth pass cut them by window and band like the free flops, so that its
+# chains crossed from one point table entry to another 656 times, and hold repair after the clock
+# tree put buffers on 597 of those scan inputs, in the densest windows of the die. The first
 # pass took flops in plain location order, so that most shift paths ran from a free branch to a
 # gated one; the gated registers came out of the tree up to 160 ps late, and hold repair put a
 # buffer on nearly every one of the 16,160 scan inputs (runs, "First full pass to GDS").
@@ -35,6 +38,12 @@ proc clock_group {inst} {
   return [[$driver getInst] getName]
 }
 
+# whether a flop is clocked by a clock gate's output
+proc gated {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Flops of one clock net within one x window form an item, placed at its centroid. Items run
 # east along the lower half of the band and west along the upper half, and the flops of an item
 # follow each other in the direction of travel.
@@ -45,7 +54,12 @@ proc grouped_order {flops} {
   foreach inst $flops {
     lassign [center $inst] x y
     lappend ys $y
-    dict lappend items [list [clock_group $inst] [expr {$x / $window}]] [list $inst $x $y]
+    if {[gated $inst]} {
+      set key [list [clock_group $inst]]
+    } else {
+      set key [list [clock_group $inst] [expr {$x / $window}]]
+    }
+    dict lappend items $key [list $inst $x $y]
   }
   set ys [lsort -integer $ys]
   set median [lindex $ys [expr {[llength $ys] / 2}]]
@@ -84,14 +98,44 @@ proc grouped_order {flops} {
   return $order
 }
 
+# Bands of about equal count by y. A clock gate's flops form one unit at their mean y, and a band
+# ends only between units, so that no gate's flops are cut between two chains.
 proc split_bands {flops count} {
-  set by_y [lsort -integer -index 2 [lmap inst $flops { list $inst {*}[center $inst] }]]
+  set units {}
+  foreach inst $flops {
+    lassign [center $inst] x y
+    if {[gated $inst]} {
+      dict lappend units [clock_group $inst] [list $inst $y]
+    } else {
+      dict set units [list free [$inst getId]] [list [list $inst $y]]
+    }
+  }
+  set by_y {}
+  dict for {key members} $units {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+    }
+    lappend by_y [list [lmap member $members { lindex $member 0 }] [expr {$sum / [llength $members]}]]
+  }
+  set by_y [lsort -integer -index 1 $by_y]
   set bands {}
-  set total [llength $by_y]
-  for {set band 0} {$band < $count} {incr band} {
-    set first [expr {$band * $total / $count}]
-    set last [expr {($band + 1) * $total / $count - 1}]
-    lappend bands [lmap entry [lrange $by_y $first $last] { lindex $entry 0 }]
+  set total [llength $flops]
+  set band {}
+  set done 0
+  foreach unit $by_y {
+    set members [lindex $unit 0]
+    if {[llength $bands] < $count - 1 && [llength $band] > 0
+        && $done + [llength $members] / 2 > ([llength $bands] + 1) * $total / $count} {
+      lappend bands $band
+      set band {}
+    }
+    lappend band {*}$members
+    incr done [llength $members]
+  }
+  lappend bands $band
+  if {[llength $bands] != $count || [llength [concat {*}$bands]] != $total} {
+    utl::error FLW 13 "scan bands: [llength $bands] of $count, [llength [concat {*}$bands]] of $total flops"
   }
   return $bands
 }
