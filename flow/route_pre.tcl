@@ -21,3 +21,11 @@ set_global_routing_layer_adjustment M3 0.40
 # more of its capacity free and the long lengthwise nets go up to M6.
 set_global_routing_layer_adjustment M4 0.40
 set_global_routing_layer_adjustment M5-M7 0.25
+
+# Clock nets are routed on M4 and above. The clock tree is built and balanced with its wires
+# estimated on M5 (flow/cts_pre.tcl), and the platform's clock layer setting is made in the
+# floorplan session only, so global routing had put clock nets on M2 and M3 as well. In the fourth
+# pass the net from one point table gate driver to its nine clock gates was routed mostly on M2 and
+# M3: 85 ps of wire delay and 256 ps of slew at a gate's clock pin at FF, the table's clock 148 ps
+# behind the registers that load it, and 2,237 hold buffers in the repair after routing.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
