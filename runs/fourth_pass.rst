@@ -273,7 +273,7 @@ stitch cut each clock gate's flops by 20 um window and by band. The entries' gat
 up to 60 ps at the fast corner at placement parasitics with the clock wires on M5 (for example
 276 ps at ``g_entry[58]`` and 338 ps at ``g_entry[0]``), and each such hop then needs hold buffers.
 
-The stitch now keeps each clock gate's flops together, in one band and one run (branch commit
+The stitch now keeps each clock gate's flops together, in one band and one run (commit
 f9ab431). Stitched again on the fourth pass's ``3_place.odb``, the chains cross between entries 61
 times instead of 656, and the chains hold 1,976 to 2,208 flops (673 on the ingress clock). The
 placement and clock tree have not run with it, so its effect on hold buffers and density is not
@@ -308,8 +308,8 @@ nets were therefore free to use M2 and M3, whose resistance is far above the M5 
 tree was balanced on. Other clock wires read in the same path show the same, at lower levels: the
 spine's middle buffer to a tap's delay cell has 87 ps of slew at FF.
 
-Fix: ``flow/route_pre.tcl`` sets the clock layer range again before global routing (branch
-``stitch-by-gate``).
+Fix: ``flow/route_pre.tcl`` sets the clock layer range again before global routing (commit
+e836bf6).
 
 Not done
 --------
