@@ -139,7 +139,8 @@ route: grt
 # and writes the 5_route.odb that the finish stage reads, so it can run again without routing
 # again. Extraction drops the router's patches from the database that it reads, so it runs in
 # sessions of its own that write no database: one before the repair, whose parasitics the repair
-# reads, and two after it, at the base clock and at the ECO's clock.
+# reads, and two after it, at the base clock and at the ECO's clock. The repair session ends in a
+# detailed route over the whole die, so it gets the routing stage's threads.
 eco: route
 	@hash=$$(cat $(STAMPS)/route)$(call hash,$(ECO_INPUTS)); \
 	if [ "$$(cat $(STAMPS)/eco 2>/dev/null)" != "$$hash" ] || [ ! -f $(RESULTS)/5_route.odb ]; then \
@@ -156,7 +157,7 @@ eco-sessions:
 	$(ECO_TIMING) RUN_LOG_NAME_STEM=5_4_eco_before $(ECO_CORNERS) ECO_TIMING_DB=$(RESULTS)/5_2_route.odb \
 		ECO_TIMING_SDC=$(ECO_BASE_SDC) ECO_TIMING_EXTRACT=1 ECO_TIMING_SPEF=$(RESULTS)/5_4_eco_before.spef \
 		ECO_TIMING_REPORT=$(REPORTS)/5_4_eco_before.txt
-	$(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair $(ECO_CORNERS) \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair $(ECO_CORNERS) \
 		ECO_SDC=$(ECO_BASE_SDC) ECO_FREE_PORTS='$(ECO_FREE_PORTS)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 		ECO_SLVT_LIMIT_PCT=$(ECO_SLVT_LIMIT_PCT) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)

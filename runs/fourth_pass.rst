@@ -279,6 +279,43 @@ times instead of 656, and the chains hold 1,976 to 2,208 flops (673 on the ingre
 placement and clock tree have not run with it, so its effect on hold buffers and density is not
 measured; at most the 45 um2 of BUFx2 (5 points of the 867 um2) can go from these windows.
 
+Repair after routing
+--------------------
+
+``make eco`` ran on the routed database (inputs of commit 40d9f48, 8 threads). Its first session
+extracted the routed database (88,302 nets) and timed it with the scan enable free, at SS, TT and
+FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 23
+
+   * - Before the repair
+     - SS
+     - TT
+     - FF
+   * - setup WNS / TNS / endpoints
+     - -12.8 / -18.9 ps / 3
+     - +242.9 ps / 0 / 0
+     - +327.0 ps / 0 / 0
+   * - hold WNS / TNS / endpoints
+     - -42.1 / -1,185 ps / 87
+     - -59.1 / -5,770 ps / 340
+     - -80.9 / -18,616 ps / 861
+
+It also counted 74 slew violations, no capacitance violation, 86,890 cells and 5.25% SLVT. The repair
+session then fixed 9 slew violations with 14 buffers, took setup at SS from -12.8 ps to +13.6 ps (79
+endpoints under its 20 ps margin; 8 buffers and 13 threshold voltage swaps), and hold from -80.9 ps
+to +10.0 ps (1,888 endpoints under its 10 ps margin) with 2,237 hold buffers, leaving SLVT at 5.14%.
+These are the repair's own figures at the first extraction's parasitics. The worst hold endpoints
+were the point table's data and scan inputs (next section).
+
+The repair legalised the new cells with all others locked and took the wires off 3,974 nets. Its
+detailed route over the die then took 63 minutes for the first iteration, which left 4,621
+violations, and stood at 3,784 at 40% of the second after 22 more minutes. It was stopped there,
+when the session's time ran short, so there is no repaired database, no timing after it and no
+final database of the fourth pass. The repair now runs with the routing stage's 14 threads.
+
 Routed clock wires at the point table
 -------------------------------------
 

@@ -36,6 +36,7 @@ Frozen RTL, size by unit   synthesis             n/a     n/a     n/a    n/a     
 SRAM taps, fourth pass      clock tree            +1.34   0       +9.4   n/a       n/a     n/a
 Fourth pass                detailed route, end   n/a     n/a     n/a    n/a       0       n/a
 Fourth pass                routed, before ECO    -12.8   -18.9   -80.9  n/a       0       n/a
+Fourth pass                ECO, stopped in DRT   +13.6   0       +10.0  n/a       n/a     n/a
 Stitch by gate, trial      placement             -16.0   -30     n/a    n/a       n/a     11,943 um2
 Stitch by gate, trial      clock tree            +1.46   0       +9.84  n/a       n/a     n/a
 Stitch by gate, trial      global route          n/a     n/a     n/a    0         n/a     n/a
@@ -46,7 +47,8 @@ branch, routing from an empty build", "Third pass: lower placement density, uppe
 routing" and "Clock tree and SRAM clock taps"; the clock spine rows are in "Core clock spine". The
 clock tree rows are at
 placement parasitics. The routed rows are at extracted parasitics; the sign-off row's DRC column
-is the sign-off command's count of router violations. The second pass's global route stage no longer repairs or reports timing. The records are "Turned SRAM pin access and supply", "First placement of the full design", "Bench,
+is the sign-off command's count of router violations. The fourth pass's ECO row holds the repair's
+own figures before its detailed route, which was stopped. The second pass's global route stage no longer repairs or reports timing. The records are "Turned SRAM pin access and supply", "First placement of the full design", "Bench,
 mutants and coverage on the full RTL", "Placement at 60 lanes from a clean checkout", "Four-state
 reset simulation of the netlist" (which fails, with its cause), "Scan shift through every chain" and
 "Port budgets set by the SDCs' own commands", "RTL check of the placed and routed databases", "Outline
