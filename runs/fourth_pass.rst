@@ -351,4 +351,9 @@ e836bf6).
 Not done
 --------
 
-The point table's windows over 65% and the insertion target are open.
+The repair after routing did not finish, so the fourth pass has no final database, GDS or sign-off
+run, and no routed figures for clock slew, insertion, power or IR drop. The point table's windows
+over 65% (72.4%) and the insertion target (495.3 ps against about 400 ps) are open. The two fixes
+found in this pass, the stitch by clock gate and the clock layer range, are merged for the next
+pass, which starts again from placement; their trial reached global routing only ("Scan stitch by
+clock gate and clock layers, trial on the fourth pass").
