@@ -19,38 +19,58 @@ picture of the third pass, on the old outline, is `doc/images/routed.png` (`runs
 
 The design is **not signed off**. The RTL was frozen again at commit **8c97475**, after the fixes of
 the design review's rows R9, R12, R13 and R14, the one-bank point table, and a BCH register held
-without its constant bit. The fourth pass of the flow builds that RTL on the revised outline of about
-6:1 (`runs/fourth_pass.rst`). It has reached global routing with no overflow. Its detailed routing ran without a bound: the first
-iteration left 27,764 violations in 42 minutes (the third pass 35,748 in 94), the second stood at
-20,415 at 30%, and the run was stopped at 40% of the second iteration when the session's time ran out. The repair after routing, the finish and `make
-signoff` have not run on it.
+without its constant bit. The fourth pass of the flow built that RTL on the revised outline of about
+6:1 with the flow inputs of commit 40d9f48 (`runs/fourth_pass.rst`):
+
+- global routing with no overflow;
+- detailed routing without an iteration bound, to **no violation** after seven iterations in 2 hours
+  53 minutes (14 threads);
+- the repair after routing (`make eco`) took setup at SS from -12.8 ps to +13.6 ps and hold at FF
+  from -80.9 ps to +10.0 ps by its own figures, with 2,237 hold buffers, but its detailed route over
+  the die was stopped in its second iteration (3,784 violations at 40%) when the session's time ran
+  short. So the fourth pass has no final database, GDS or sign-off run.
+
+The fourth pass found two causes, each fixed in the flow since (commits f9ab431 and e836bf6, merged
+for the next pass, which starts again from placement):
+- the scan stitch cut each clock gate's flops by window and band, so that 597 hold buffers sat on
+  scan hops between point table entries in the densest windows. Stitched by clock gate, a trial had
+  1,681 hold buffers instead of 3,559 after the clock tree, and its densest window fell from 72.4% to
+  67.0% (`runs/stitch_by_gate.rst`);
+- global routing put clock nets on M2 and M3, because the platform sets their layer range in the
+  floorplan session only. One point table gate driver's wire then had 85 ps of delay and 256 ps of
+  slew at FF, and the table's clock came 148 ps after its loading registers, which is where the
+  repair's hold buffers went. The range is now set before global routing; the trial's clock nets
+  reach M2 and M3 only at their pins.
 
 The last `make signoff` is that of the third pass (commit 667f334, sign-off command 1.6d), on the old
 outline of 4.2:1 and the RTL of 70611c5. Its verdict was **SIGNOFF OPEN**: 21 checks pass, and rtl,
 routing, drc, lvs, slack, clocks and electrical fail, each failing item listed in `signoff/pending`
-with its figure (`runs/third_pass.rst`, `runs/signoff.csv`).
+with its figure (`runs/third_pass.rst`, `runs/signoff.csv`). The `rtl` check, run alone on the fourth
+pass's clock tree database, proves all 15,447 registers (`runs/rtl_check.rst`).
 
-| Target | Specification | Fourth pass (6:1, RTL of 8c97475) | Last sign-off (third pass) |
+| Target | Specification | Fourth pass (6:1, RTL of 8c97475, flow of 40d9f48) | Last sign-off (third pass) |
 |---|---|---|---|
-| Core clock, base | 1.05 GHz (0.952 ns) | clock tree, placement parasitics: setup +1.3 ps, hold +9.4 ps | routed and extracted, SS: -42.9 ps over 17 endpoints |
+| Core clock, base | 1.05 GHz (0.952 ns) | routed and extracted, SS: -12.8 ps over 3 endpoints before the repair; +13.6 ps after it by the repair's own figure, before its reroute | routed and extracted, SS: -42.9 ps over 17 endpoints |
 | Core clock after the ECO | 1.10 GHz (0.909 ns) | not started | not started |
-| Hold | met at SS and FF | as above; 3,559 hold buffers (third pass 8,039) | SS -27.8 ps, TT -42.5 ps, FF -50.0 ps |
+| Hold | met at SS and FF | routed, before the repair: SS -42.1 ps, TT -59.1 ps, FF -80.9 ps (scan enable free); +10.0 ps after it by the repair's own figure | SS -27.8 ps, TT -42.5 ps, FF -50.0 ps |
+| Detailed routing | no violation | 0 after seven iterations (2 h 53 min) | 21,509 after one iteration |
 | Encode time x lanes | at most 720,000 | 6,064 x 60 = 363,840 (bench at 8c97475) | the same |
 | Output cycles per symbol | at most 2.0 | 290,015 / 145,008 = 1.99999 (bench at 8c97475) | the same |
 | Outline | about 6:1, pins west and east only, die at most 45,000 um2 | core 499.824 x 84.24 um (5.93:1), die 502.0 x 86.4 um (43,371 um2), pins west and east | core 423.414 x 98.82 um (4.3:1) |
 | Utilization of the core less macros | 48% routed | 43.6% placed, 43.6% in the channel and in the east region | 51.2% routed |
-| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 72.4% at the point table, 8 windows over 65% | 93.4% at the point table, 49 windows over |
-| Cells | the measured size (specification, Size) | 85,365 at synthesis | 94,702 in the final database |
+| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 72.4% at the point table, 8 windows over 65%; the stitch trial 67.0%, 2 over | 93.4% at the point table, 49 windows over |
+| Cells | the measured size (specification, Size) | 85,365 at synthesis, 86,890 routed before the repair | 94,702 in the final database |
 | Clock insertion, core | about 400 ps at SS | 495.3 ps mean at placement parasitics | 550.8 ps routed |
-| Clock slew | at most 60 ps at TT | leaves sized to 64.6 ps at SS; not measured at TT in this pass | 204.5 ps at the point table |
-| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 32.9 to 44.8 ps ahead of their own registers (tap step of ae4c749) | 3 of 21 late |
-| SLVT share | at most 25% of cells | not measured before routing | 5.09% |
+| Clock slew | at most 60 ps at TT | not measured at TT; 256 ps at FF at one point table clock gate, routed (cause fixed since) | 204.5 ps at the point table |
+| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 32.9 to 44.8 ps ahead of their own registers at placement parasitics | 3 of 21 late |
+| SLVT share | at most 25% of cells | 5.25% routed, 5.14% after the repair | 5.09% |
 | Static IR drop | 3% per rail | not run | VDD 2.18%, VSS 2.59% |
 | Coverage, mutants | bars of the sign-off command | RTL of 8c97475, bench of f5012ed: coverage 99.2% of lines and 98.4% of branches; mutants 28 of 30 caught in all and 18 of 20 in control logic, which pass the bars | 98.7% / 98.1%; 96.7% / 90.0% |
 
 The SRAM views are typical only, so timing figures through them are estimates. Figures of the fourth
-pass before routing are the flow's own at placement parasitics. Every run that decided something is in
-`runs/`, whose table lists them.
+pass before routing are the flow's own at placement parasitics; routed figures are the flow's own at
+its extraction, not the sign-off command's. Every run that decided something is in `runs/`, whose
+table lists them.
 
 ## What is closed and what is open
 
@@ -64,7 +84,9 @@ Closed:
   `stuckframer`, R11 `shortreset`, R12 `plheader`, R14 `slowfast`, R19 to R24). The R13 test
   `countstop` writes two counters from a bench of its own and runs as `make countstop`.
 - Synthesis keeps every flip-flop and the RTL state encoding (`flow/synth.tcl`), which takes the
-  `rtl` check's unproved registers from 2,196 to 1 on a placed database (`runs/rtl_check.rst`).
+  `rtl` check's unproved registers from 2,196 to 1 on a placed database and to 0 of 15,447 on the
+  fourth pass's clock tree database (`runs/rtl_check.rst`); the pending row stays until a sign-off
+  run of a final database.
 - The 6:1 outline is sized at the floorplan from the netlist, with the east region sized from its
   contents and a gap after the queue macros; the floorplan check holds the ratio, the pin sides and
   the utilization over the core and in each region (`flow/check_floorplan.py`), and the density check
@@ -73,6 +95,10 @@ Closed:
   `runs/clock_tree_spine.rst`), the SRAM clock taps 20 to 60 ps ahead of their own registers, which
   the clock tree stage checks (`flow/cts_sram.tcl`, R8), and a buffer at every scan output after
   stitching.
+- Scan chains stitched by clock gate (`flow/scan_stitch.tcl`) and clock nets held to M4 and above at
+  global routing (`flow/route_pre.tcl`); tried through global routing (`runs/stitch_by_gate.rst`),
+  where scan shift passes all 8 chains on the clock tree database.
+- Detailed routing of the 6:1 outline to no violation (fourth pass).
 - The repair after detailed routing (`make eco`) and the three ECO rounds to 1.10 GHz
   (`make eco-round1` to `eco-round3`), tried on a small stock block only
   (`runs/route_repair_trial.rst`), and the 1.10 GHz revision's SDC and sign-off configuration
@@ -81,12 +107,13 @@ Closed:
   from a final database of this block.
 
 Open:
-- Detailed routing of the fourth pass to its end (27,764 violations after the first iteration, two
-  thirds on M2), then the repair after routing, the finish and `make signoff`; every row of
-  `signoff/pending` holds the third pass's figure until that run.
-- The point table's density: eight windows over 65% after the clock tree, the densest 72.4%, where the
-  table now sits at x = 405 to 455 um, west of the east region.
-- Clock insertion of 495.3 ps against about 400 ps.
+- The next pass from placement with the two fixes above (its placement, clock tree and global route
+  are those of the trial), then detailed routing, the repair after routing, the finish and
+  `make signoff`; every row of `signoff/pending` holds the third pass's figure until that run.
+- The point table's density: the stitch trial's densest window is 67.0%, two windows over 65%.
+- Clock insertion of 495.3 ps (trial 499.0 ps) against about 400 ps.
+- The repair after routing has not finished on this design: on the fourth pass its detailed route
+  over the die took 63 minutes for its first iteration and was stopped in its second.
 - The ECO to 1.10 GHz, the views from final databases and the release.
 - Four mutants survive at 8c97475 (`runs/bench_mutants_coverage.rst`). Three were shown equivalent by
   reading the RTL and the mutated netlist, not by a proof (`mode_adapter` empty-cycle bit 9,
