@@ -70,9 +70,10 @@ Clock layers at global routing
 The fourth pass's routed point table clock was slow because global routing put clock nets on M2
 and M3 ("Fourth pass: the frozen RTL of 8c97475 on the 6:1 outline", section "Routed clock wires at
 the point table"). ``flow/route_pre.tcl`` now sets the clock layer range to M4 and above (commit
-e836bf6), and ``make grt`` ran on the trial's clock tree database (6 threads, where the pass uses
-14, so the figures may differ slightly at 14): no overflow, 18 minutes in all, 2 minutes 10 s of
-it in global routing.
+e836bf6), and ``make grt`` ran on the trial's clock tree database with 6 threads: no overflow, 18
+minutes in all, 2 minutes 10 s of it in global routing. It ran again with the pass's 14 threads in
+the next pass's build folder (12.6 minutes) and wrote the same database (the stage log's SHA-1 of
+``5_1_grt.odb`` begins 337becfd93608533d66f in both).
 
 .. list-table::
    :header-rows: 1
