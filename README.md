@@ -107,9 +107,10 @@ Closed:
   from a final database of this block.
 
 Open:
-- The next pass from placement with the two fixes above (its placement, clock tree and global route
-  and its global route are those of the trial), then detailed routing, the repair after routing, the finish and
-  `make signoff`; every row of `signoff/pending` holds the third pass's figure until that run.
+- The next pass with the two fixes above: its placement, clock tree and global route are those of
+  the trial (the same input content, commit 56c18cf onward); detailed routing, the repair after
+  routing, the finish and `make signoff` are to run. Every row of `signoff/pending` holds the third
+  pass's figure until that run.
 - The point table's density: the stitch trial's densest window is 67.0%, two windows over 65%.
 - Clock insertion of 495.3 ps (trial 499.0 ps) against about 400 ps.
 - The repair after routing has not finished on this design: on the fourth pass its detailed route
