@@ -60,7 +60,10 @@ clock tree stage 13.
      - 2
 
 The two windows left over 65% are at x = 436 to 451 um, y = 56 to 66 um (67.0% and 66.8%), the
-point table again; the next is 64.1%. ``make check`` (floorplan check) passes on the trial's
+point table again; the next is 64.1%. In x = 436 to 451 um, y = 56 to 66 um (150 um2), the cells
+whose centres lie inside hold 99 um2: 79.5 um2 of point table cells (229, nearly all its flops),
+12.4 um2 of OAI22 of its read multiplexer, and 16 BUFx2 (1.2 um2). The table's own flops fill 53%
+of that window, so what is left over 65% is the table's packing, not its buffers. ``make check`` (floorplan check) passes on the trial's
 placement. ``make scan-shift`` on the trial's clock tree database passes every chain (15,359 flops
 in 8 chains, 0 scan flops outside them, 2,414 cycles, 310 s).
 
