@@ -25,6 +25,9 @@ ECO_FREE_PORTS = scan_en
 # The detailed router's iterations work over every violation on the die, not only over the
 # rerouted nets, so the repair stops where the route stage does.
 ECO_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
+# detailed routing attempts of the repair, each after taking the wires off the nets of pins that
+# the router found without an access point (flow/eco_common.tcl)
+ECO_ROUTE_ATTEMPTS = 4
 
 # Sign-off times SS, TT and FF, and hold has to be met at all three, so every session loads
 # the typical libraries as a third corner. The first corner is the slow one.

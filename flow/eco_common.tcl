@@ -156,6 +156,7 @@ proc same_footprint {first second} {
 proc eco_end {results_name} {
   set block [ord::get_db_block]
   set locked {}
+  set placed {}
   dict for {name fields} $::eco_cells_before {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -169,6 +170,19 @@ proc eco_end {results_name} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  # New cells keep a site from their neighbours, so that they don't cover the pin access of cells
+  # whose wires stay. Names with escaped brackets (resized cells of the RTL) don't survive a
+  # pattern, and those cells are few, so only the new cells' names are given.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && ![is_filler $inst] && [string first "\\" $name] < 0} {
+      lappend placed $name
+    }
+  }
+  if {[llength $placed]} {
+    set_placement_padding -instances [get_cells -quiet $placed] -left 1 -right 1
+    puts "eco: [llength $placed] new cells padded by a site each side"
   }
   detailed_placement
   foreach inst $locked {
@@ -189,7 +203,7 @@ proc eco_end {results_name} {
     if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
       lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
     }
-    detailed_route {*}$arguments
+    eco_detailed_route $arguments
   }
 
   filler_placement $::env(FILL_CELLS)
@@ -417,4 +431,48 @@ proc size_or_buffer {driver load min_span tag budget_name log} {
   replace_cell [$driver_inst getName] $stronger
   incr budget -1
   return size
+}
+
+# Detailed routing of the changed nets. On the fifth pass's routed database the router stopped in
+# its first iteration with DRT-1231, a pin without an access point, on a pin whose net the repair
+# had not touched. The wires of each net so named in this session's log are taken off, and the
+# router runs again, up to ECO_ROUTE_ATTEMPTS times in all.
+proc eco_detailed_route {arguments} {
+  set block [ord::get_db_block]
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set seen {}
+  for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set in [open $log r]
+    set text [read $in]
+    close $in
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && [lsearch -exact $seen $pin] < 0} {
+        lappend pins $pin
+        lappend seen $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      utl::error FLW 32 "detailed routing stopped with DRT-1231, but the log $log names no new pin"
+    }
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 33 "DRT-1231 names $pin, whose cell is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: attempt $attempt stopped on $pin (DRT-1231); wires of [$net getName] taken off"
+    }
+  }
+  utl::error FLW 31 "detailed routing stopped on pins without access point in $::env(ECO_ROUTE_ATTEMPTS) attempts"
 }
