@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS := constraints/llucmajor_fec_func.sdc flow/floorplan.tcl flow/s
 	flow/scan_replace.tcl flow/scan.tcl
 PLACE_INPUTS := flow/place_pre.tcl flow/place_post.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan.tcl flow/report_place.tcl flow/strip.tcl
 CTS_INPUTS := flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/strip.tcl flow/cts_fold.tcl flow/cts_spine.tcl \
-	flow/cts_leaves.tcl flow/cts_balance.tcl flow/cts_sram.tcl
+	flow/cts_leaves.tcl flow/cts_balance.tcl flow/cts_sram.tcl flow/cts_gates.tcl
 GRT_INPUTS := flow/route_pre.tcl flow/grt.mk
 ROUTE_INPUTS := flow/route.mk
 ECO_INPUTS := flow/eco_common.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/eco.mk constraints/llucmajor_fec_eco_func.sdc

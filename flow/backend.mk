@@ -17,6 +17,7 @@ export CTS_GATE_CELL = ICGx3_ASAP7_75t_L
 
 # after the tree: the fold, leaf sizing and balancing (flow/cts_fold.tcl, cts_leaves.tcl, cts_balance.tcl)
 export CTS_FOLD_GATES = *u_point_table*
+export CTS_GATE_SPREAD = 1.0
 export CTS_LEAF_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L
 export CTS_LEAF_SLEW = 65
@@ -29,6 +30,7 @@ export SRAM_CLOCK_WINDOW = 20 60
 # slew at the far end: 42 ps at 60 um and 74 ps at 90 um at the slow corner, against 38 and 70 ps
 # from a BUFx12, so 70 um keeps it near 52 ps, under CTS_LEAF_SLEW.
 export SRAM_TAP_REACH = 70
+export SRAM_TAP_ROUNDS = 6
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 

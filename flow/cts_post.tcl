@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] strip.tcl]
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] cts_gates.tcl]
 source [file join [file dirname [info script]] cts_fold.tcl]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] cts_leaves.tcl]

@@ -244,11 +244,18 @@ foreach cell $srams {
 
 # The wire to the buffer, its delay and the load that the joins add to the tree are known only
 # afterwards, so each SRAM is measured, its wanted time corrected by its error, and joined again,
-# for up to three rounds. The best round of each SRAM is kept.
+# for up to SRAM_TAP_ROUNDS rounds. An SRAM within half a delay cell of its aim keeps its join in
+# the later rounds, so that the others settle against a tree that no longer changes under them:
+# with every SRAM joined again in each of three rounds, the west end's queue swung between 21.5,
+# 30.5 and 22.0 ps from its aim in one trial. The best round of each SRAM is kept.
 set best {}
-for {set round 1} {$round <= 3} {incr round} {
+set settled {}
+for {set round 1} {$round <= $::env(SRAM_TAP_ROUNDS)} {incr round} {
   foreach cell $srams {
     set name [get_full_name $cell]
+    if {[dict exists $settled $name]} {
+      continue
+    }
     lassign [[[sta::sta_to_db_inst $cell] findITerm clk] getAvgXY] found pin_x pin_y
     set choice [choose_tap $taps [dict get $wanted $name] $pin_x $pin_y $reach $step [dict get $banned $name] $repeater_delay]
     if {[lindex $choice 0] eq ""} {
@@ -277,6 +284,9 @@ for {set round 1} {$round <= 3} {incr round} {
     if {abs($error) > $worst} {
       set worst [expr {abs($error)}]
       set worst_name $name
+    }
+    if {abs($error) <= $step / 2.0} {
+      dict set settled $name 1
     }
     dict set wanted $name [expr {[lindex $tap 1] + $repeaters * $repeater_delay + $count * $step - $error}]
   }

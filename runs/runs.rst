@@ -40,6 +40,7 @@ Fourth pass                ECO, stopped in DRT   +13.6   0       +10.0  n/a     
 Stitch by gate, trial      placement             -16.0   -30     n/a    n/a       n/a     11,943 um2
 Stitch by gate, trial      clock tree            +1.46   0       +9.84  n/a       n/a     n/a
 Stitch by gate, trial      global route          n/a     n/a     n/a    0         n/a     n/a
+Gate spread trial, 1.0     clock tree            +1.6    0       +10.0  n/a       n/a     n/a
 =========================  ====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
@@ -53,7 +54,8 @@ mutants and coverage on the full RTL", "Placement at 60 lanes from a clean check
 reset simulation of the netlist" (which fails, with its cause), "Scan shift through every chain" and
 "Port budgets set by the SDCs' own commands", "RTL check of the placed and routed databases", "Outline
 of 6:1, trial on the third pass's RTL", "Fourth pass: the frozen RTL of 8c97475 on the 6:1 outline", "Scan stitch by clock gate and clock
-layers, trial on the fourth pass" and "Repair after routing and ECO rounds, trial on a stock
+layers, trial on the fourth pass", "Point table clock gates after the tree, trial on the fifth pass's
+placement" and "Repair after routing and ECO rounds, trial on a stock
 block", which has no row here because it ran on another design. Pass 1 of the
 first placement had an open VSS rail, found after the run. The first two placements ran at 120 lanes.
 
