@@ -41,6 +41,9 @@ Stitch by gate, trial      placement             -16.0   -30     n/a    n/a     
 Stitch by gate, trial      clock tree            +1.46   0       +9.84  n/a       n/a     n/a
 Stitch by gate, trial      global route          n/a     n/a     n/a    0         n/a     n/a
 Gate spread trial, 1.0     clock tree            +1.6    0       +10.0  n/a       n/a     n/a
+Fifth pass                 global route          n/a     n/a     n/a    0         n/a     n/a
+Fifth pass                 detailed route, end   n/a     n/a     n/a    n/a       0       n/a
+Fifth pass                 routed, before ECO    -27.3   -195.5  -15.8  n/a       0       n/a
 =========================  ====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
@@ -55,7 +58,7 @@ reset simulation of the netlist" (which fails, with its cause), "Scan shift thro
 "Port budgets set by the SDCs' own commands", "RTL check of the placed and routed databases", "Outline
 of 6:1, trial on the third pass's RTL", "Fourth pass: the frozen RTL of 8c97475 on the 6:1 outline", "Scan stitch by clock gate and clock
 layers, trial on the fourth pass", "Point table clock gates after the tree, trial on the fifth pass's
-placement" and "Repair after routing and ECO rounds, trial on a stock
+placement", "Fifth pass: the scan stitch by clock gate and the clock layer range" and "Repair after routing and ECO rounds, trial on a stock
 block", which has no row here because it ran on another design. Pass 1 of the
 first placement had an open VSS rail, found after the run. The first two placements ran at 120 lanes.
 

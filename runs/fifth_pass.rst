@@ -1,0 +1,107 @@
+Fifth pass: the scan stitch by clock gate and the clock layer range
+===================================================================
+
+Inputs
+------
+
+RTL of commit 8c97475 (the freeze), flow inputs of commit c4df716: the fourth pass's flow with the
+scan stitch by clock gate (``flow/scan_stitch.tcl``, f9ab431) and the clock layer range set before
+global routing (``flow/route_pre.tcl``, e836bf6). Synthesis and the floorplan are the fourth
+pass's, whose inputs have the same content. Placement and the clock tree stage are those of the
+trial in "Scan stitch by clock gate and clock layers, trial on the fourth pass" (8 threads, the same
+input content as c4df716), where their figures are: 80,265 cells placed, hold buffers 1,681 after
+the clock tree, setup/hold +1.46/+9.84 ps at placement parasitics, densest 10 x 10 um window 67.0%
+(2 windows over 65%), mean core register insertion 499.0 ps, all 21 SRAM clocks 32.9 to 44.8 ps
+ahead of their own registers, ``make scan-shift`` passing all 8 chains (15,359 flops).
+
+Global routing
+--------------
+
+``make grt`` with 14 threads in the pass's build folder: no overflow, 12.6 minutes. Usage M2 60.5%,
+M3 47.7%, M4 55.5%, M5 11.6%, M6 31.3%, M7 0.7%; 914,949 um of guides. The same database as the
+trial's 6-thread run (its SHA-1 begins 337becfd93608533d66f in both stage logs).
+
+Detailed routing
+----------------
+
+``make route`` (14 threads, no iteration bound): **no violation** after five iterations, 2 hours 31
+minutes of detailed routing (2 hours 38 minutes for the stage), peak 36.7 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 16
+
+   * - Iteration
+     - Violations after it
+     - Minutes
+     - Fourth pass
+   * - 0
+     - 28,352
+     - 37.1
+     - 27,764
+   * - 1
+     - 3,639
+     - 49.4
+     - 3,345
+   * - 2
+     - 2,221
+     - 39.1
+     - 2,082
+   * - 3
+     - 34
+     - 22.6
+     - 41
+   * - 4 (guide tiles)
+     - 0
+     - 3.1
+     - 3, then 3 and 0 in two more
+
+Routed wire: 745,831 um (M2 147,963, M3 216,536, M4 195,885, M5 56,833, M6 125,667, M7 2,944 um),
+968,550 vias. The fourth pass had 725,206 um; the clock nets, now held to M4 and above, account for
+part of the rise on M3, M5 and M7.
+
+Repair after routing
+--------------------
+
+``make eco`` on the routed database (14 threads). Its first session extracted the routed database
+and timed it with the scan enable free, at SS, TT and FF (flow's own extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 23
+
+   * - Before the repair
+     - SS
+     - TT
+     - FF
+   * - setup WNS / TNS / endpoints
+     - -27.3 / -195.5 ps / 26
+     - +231.8 ps / 0 / 0
+     - +353.9 ps / 0 / 0
+   * - hold WNS / TNS / endpoints
+     - +18.9 ps / 0 / 0
+     - +6.5 ps / 0 / 0
+     - -15.8 / -191.4 ps / 37
+
+It counted 105 slew violations, no capacitance violation, 85,031 cells and 5.37% SLVT. Against the
+fourth pass (hold -42.1, -59.1 and -80.9 ps over 87, 340 and 861 endpoints), hold at SS and TT is
+met before any repair, and at FF it misses on 37 endpoints instead of 861: the clock layer range
+removed the late point table clock that the fourth pass's hold buffers had been for.
+
+The repair session fixed 27 slew violations with 36 buffers; took setup at SS from -27.3 ps (83
+endpoints under its 20 ps margin; the worst a stream queue's residue register) to +20.2 ps with 12
+buffers and 7 threshold voltage swaps; and hold at FF from -15.8 ps (696 endpoints under its 10 ps
+margin) to +10.0 ps with 670 hold buffers (the fourth pass needed 2,237). SLVT ended at 5.34%. These
+are the repair's own figures at the first extraction's parasitics. It legalised the 718 new cells
+with all others locked and took the wires off 1,406 nets (3,974 in the fourth pass).
+
+The first repair session's detailed route stopped 11 minutes into its first iteration with
+DRT-1231: pin ``SE`` of ``u_ldpc_encoder.u_readout.g_pair[31].even_row[1]`` had no access point.
+That pin's net (a scan enable buffer's net of 14 pins) was not among those that the repair changed.
+The session ended without a database. ``flow/eco_common.tcl`` now pads the new cells by a site on
+each side when it legalises them, and when the router stops with DRT-1231 it takes the wires off
+the net of each pin so named in the session's log and routes again, up to ``ECO_ROUTE_ATTEMPTS``
+(4) times (commit d5985a9). The repair session ran again with it, by hand with the same commands as
+``make eco`` (the first session's extraction was kept), and made the same repair: 718 new cells,
+1,406 nets to route. The padding did not prevent the stop: the router stopped on the same pin at
+the same point, took the wires off that net, and went on past it in its second attempt.
