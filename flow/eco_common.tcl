@@ -198,6 +198,9 @@ proc eco_end {results_name} {
   }
   puts "eco: [llength $nets] nets to route again"
   global_route -end_incremental
+  if {[llength $nets] && [env_var_or_empty ECO_ROUTE_MODE] eq "full"} {
+    eco_unroute_all
+  }
   if {[llength $nets]} {
     set arguments [list -output_drc $::env(REPORTS_DIR)/${results_name}_drc.rpt -verbose 1]
     if {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION]} {
@@ -433,10 +436,26 @@ proc size_or_buffer {driver load min_span tag budget_name log} {
   return size
 }
 
-# Detailed routing of the changed nets. On the fifth pass's routed database the router stopped in
-# its first iteration with DRT-1231, a pin without an access point, on a pin whose net the repair
-# had not touched. The wires of each net so named in this session's log are taken off, and the
-# router runs again, up to ECO_ROUTE_ATTEMPTS times in all.
+# Every signal wire is taken off, so that the detailed router routes the whole block again from
+# its guides, as the routing stage does.
+proc eco_unroute_all {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires of all $count routed signal nets taken off; the block is routed again from its guides"
+}
+
+# Detailed routing of the changed nets (ECO_ROUTE_MODE incremental), or of the whole block (full).
+# On the fifth pass's routed database the incremental route stopped with DRT-1231, a pin without
+# an access point, on pins of nets that the repair had not changed: once in its first iteration,
+# and again, after the wires of the first pin's net were taken off, in its third. Each new attempt
+# starts again from the first iteration. So after the first such stop the wires of each net named
+# in this session's log are taken off, and after the second every wire is, and the router runs
+# again, up to ECO_ROUTE_ATTEMPTS times in all.
 proc eco_detailed_route {arguments} {
   set block [ord::get_db_block]
   set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
@@ -460,6 +479,11 @@ proc eco_detailed_route {arguments} {
     }
     if {[llength $pins] == 0} {
       utl::error FLW 32 "detailed routing stopped with DRT-1231, but the log $log names no new pin"
+    }
+    if {$attempt >= 2} {
+      puts "eco: attempt $attempt stopped on [join $pins] (DRT-1231)"
+      eco_unroute_all
+      continue
     }
     foreach pin $pins {
       set slash [string last / $pin]

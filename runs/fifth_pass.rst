@@ -105,3 +105,19 @@ the net of each pin so named in the session's log and routes again, up to ``ECO_
 ``make eco`` (the first session's extraction was kept), and made the same repair: 718 new cells,
 1,406 nets to route. The padding did not prevent the stop: the router stopped on the same pin at
 the same point, took the wires off that net, and went on past it in its second attempt.
+
+That attempt's first iteration took 46 minutes and left 4,001 violations (716 of them M1 spacing,
+1,269 shorts, mostly on M2 to M4), and its second 38 minutes and left 2,280. Then, 35 seconds into
+the third iteration, it stopped with DRT-1231 again, on pin ``SI`` of
+``u_ldpc_encoder.u_readout.g_pair[15].g_odd.odd_row[10]``, whose net ``_013520_`` is a scan hop.
+The pin access step at the start of that attempt had found an access point for every pin
+(``#stdCellPinNoAp = 0``). A new attempt starts the detailed route again from its first iteration,
+so a third attempt could not end inside this session's time. It was stopped, and the repair after
+routing has again no database. The cause is not known. A session that made the same repair and wrote its database
+before detailed routing shows that neither net is among the 1,406 whose wires the repair took off,
+and that no new cell stands within 1 um of either flip-flop in its row; both were routed without a
+violation in the detailed routing stage.
+
+``flow/eco_common.tcl`` now takes every signal wire off after a second DRT-1231 stop, so that the
+router's last attempt routes the whole block again from its guides as the routing stage does
+(``ECO_ROUTE_MODE`` full starts that way). This has not run.
