@@ -121,3 +121,64 @@ violation in the detailed routing stage.
 ``flow/eco_common.tcl`` now takes every signal wire off after a second DRT-1231 stop, so that the
 router's last attempt routes the whole block again from its guides as the routing stage does
 (``ECO_ROUTE_MODE`` full starts that way). This has not run.
+
+Finish and sign-off without the repair
+--------------------------------------
+
+With no repaired database, the routed database as the routing stage wrote it (``5_route.odb``) was
+taken to GDS with the finish stage's ORFS targets (``do-finish``, ``do-gds``, 8 threads), by hand
+because the clock tree stage's inputs in the checkout had changed by then (the gate spread of
+"Point table clock gates after the tree, trial on the fifth pass's placement"); it took 7 minutes.
+``signoff run signoff/llucmajor_fec.toml --record`` (sign-off command 1.6d) then ran on it at
+commit 44b15f6 with ``signoff/pending`` as of that commit, in 33 minutes. Its verdict was SIGNOFF
+FAIL, 21 checks passing; every item that failed was either a timing or slew miss below, or a pending
+row under which nothing failed any more:
+
+- ``routing``: 0 router violations, 745,832 um of wire, 968,550 vias;
+- ``drc``: 0 violations of the deck;
+- ``lvs``, ``rtl`` (registers), ``clocks`` (slew, worst 55.5 ps), ``electrical`` (port buffers):
+  pass;
+- ``slack``: setup at SS -27.3 ps over 26 of 32,459 endpoints (-195.5 ps in all), from the
+  configuration unit's queue write keep to stream queue 0's residue register; hold at FF -15.8 ps
+  over 37 endpoints (-191.4 ps in all) in both modes, from the point copy's write data into the
+  point table; SS +18.9 ps and TT +6.5 ps;
+- ``electrical``: data slew over 320 ps on 105 pins at SS (worst 387.5 ps), 32 at TT and 32 at FF,
+  all of them point table D inputs on the write data bus;
+- ``ir``: 2.38% (16.6 mV) of static drop, within 3%; ``power``: 193.3 mW on the workload run, 175.1
+  mW of it in the SRAMs;
+- clock latency at SS 466.8 ps, skew 64.1 ps, port skew 22.0 ps;
+- coverage 99.2% of lines and 98.4% of branches; mutants 93.3% in all and 90.0% in control logic;
+- 85,031 cells, 12,500.8 um2 of cell area, die 43,371.4 um2.
+
+Its figures are in ``runs/signoff.csv``. The rows of ``signoff/pending`` under which nothing failed
+(routing, drc, lvs, rtl registers, clock slew, port buffers) were removed, and the setup, hold and
+slew rows hold these figures.
+
+The project's own checks on the same final database:
+
+- ``make scan-shift``: all 8 chains (15,359 flops, 2,414 cycles) pass;
+- ``make fourstate``: no control output unknown in 1,960 samples (pass);
+- ``make density``: 68.5% in the densest window, 3 windows over 65%, at the point table (fail;
+  the gate spread is the fix for the next pass);
+- ``make routed-check``: utilization of the core less macros 45.6% over the core, 45.6% in the
+  channel and 45.7% in the east region, under the 46 to 50% band (fail); SLVT 5.37%, 916 buffers at
+  SRAM inputs; mean core register insertion 501.3 ps at SS and 281.1 ps at FF, ingress 208.0 and
+  105.7 ps; port register skew core 23.0 / 6.9 ps, ingress 32.0 / 20.7 ps (slow / fast).
+
+A second ``signoff run`` was started after the rows were removed. At the same time ``make
+routed-image``, whose target depends on the finish stage, found the clock tree stage's inputs
+changed and rebuilt from the clock tree stage: it removed this pass's routed and final databases a
+minute into the sign-off run, and built the clock tree and global route of the next pass in the
+build folder before it was stopped in detailed routing. That second sign-off run is void (it
+failed drc and lvs on the removed files). Its 19 recorded figures are the same as the first run's,
+figure for figure, which is what ``runs/signoff.csv`` holds. There is no routed picture of the
+fifth pass, and its databases are gone; the fourth pass's are kept outside the repository.
+
+Not done
+--------
+
+- The repair after routing on this pass (stopped twice by DRT-1231, see above), so setup, hold and
+  data slew stay open.
+- Routed utilization is 0.4 points under the band: the next outline needs a core about 1% smaller.
+- Density: the gate spread brings the clock tree database to 62.7% (trial), not yet routed.
+- Insertion: 501.3 ps mean at SS against about 400 ps.

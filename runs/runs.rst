@@ -44,6 +44,7 @@ Gate spread trial, 1.0     clock tree            +1.6    0       +10.0  n/a     
 Fifth pass                 global route          n/a     n/a     n/a    0         n/a     n/a
 Fifth pass                 detailed route, end   n/a     n/a     n/a    n/a       0       n/a
 Fifth pass                 routed, before ECO    -27.3   -195.5  -15.8  n/a       0       n/a
+Fifth pass                 sign-off, no ECO      -27.3   -195.5  -15.8  n/a       0       12,501 um2
 =========================  ====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
