@@ -17,59 +17,57 @@ picture of the third pass, on the old outline, is `doc/images/routed.png` (`runs
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen again at commit **8c97475**, after the fixes of
-the design review's rows R9, R12, R13 and R14, the one-bank point table, and a BCH register held
-without its constant bit. The fourth pass of the flow built that RTL on the revised outline of about
-6:1 with the flow inputs of commit 40d9f48 (`runs/fourth_pass.rst`):
+The design is **not signed off**. The RTL is frozen at commit **8c97475**. The last sign-off run is
+that of the fifth pass (sign-off command 1.6d, commit 44b15f6, `runs/fifth_pass.rst`): the 6:1
+outline with the scan chains stitched by clock gate and the clock nets held to M4 and above at
+global routing, detailed-routed to **no violation** in five iterations, and finished to GDS
+**without** the repair after routing, whose detailed route stopped twice on a pin without an access
+point (DRT-1231). Its verdict was SIGNOFF FAIL with 21 checks passing:
 
-- global routing with no overflow;
-- detailed routing without an iteration bound, to **no violation** after seven iterations in 2 hours
-  53 minutes (14 threads);
-- the repair after routing (`make eco`) took setup at SS from -12.8 ps to +13.6 ps and hold at FF
-  from -80.9 ps to +10.0 ps by its own figures, with 2,237 hold buffers, but its detailed route over
-  the die was stopped in its second iteration (3,784 violations at 40%) when the session's time ran
-  short. So the fourth pass has no final database, GDS or sign-off run.
+- routing (0 violations), drc (0), lvs, rtl (every register proved), clock slew (55.5 ps at most),
+  port buffers, IR drop (2.38%) and power pass; the rows of `signoff/pending` for them were removed;
+- still missed: setup at SS **-27.3 ps** over 26 endpoints, hold at FF **-15.8 ps** over 37
+  endpoints (SS and TT pass), and data slew over 320 ps on 105 point table D inputs at SS; these are
+  the rows of `signoff/pending`. The repair's own figures, before its detailed route stopped, were
+  +20.2 ps of setup and +10.0 ps of hold with 670 hold buffers.
 
-The fourth pass found two causes, each fixed in the flow since (commits f9ab431 and e836bf6, merged
-for the next pass, which starts again from placement):
-- the scan stitch cut each clock gate's flops by window and band, so that 597 hold buffers sat on
-  scan hops between point table entries in the densest windows. Stitched by clock gate, a trial had
-  1,681 hold buffers instead of 3,559 after the clock tree, and its densest window fell from 72.4% to
-  67.0% (`runs/stitch_by_gate.rst`);
-- global routing put clock nets on M2 and M3, because the platform sets their layer range in the
-  floorplan session only. One point table gate driver's wire then had 85 ps of delay and 256 ps of
-  slew at FF, and the table's clock came 148 ps after its loading registers, which is where the
-  repair's hold buffers went. The range is now set before global routing; the trial's clock nets
-  reach M2 and M3 only at their pins.
+The project's own checks on that final database: scan shift through all 8 chains and the four-state
+reset simulation pass; the densest 10 x 10 um window (68.5%) and the routed utilization of the core
+less macros (45.6%, under the 46 to 50% band) fail. The fifth pass's databases were later removed
+by a rebuild in the build folder (`runs/fifth_pass.rst`), so no routed picture of it exists.
 
-The last `make signoff` is that of the third pass (commit 667f334, sign-off command 1.6d), on the old
-outline of 4.2:1 and the RTL of 70611c5. Its verdict was **SIGNOFF OPEN**: 21 checks pass, and rtl,
-routing, drc, lvs, slack, clocks and electrical fail, each failing item listed in `signoff/pending`
-with its figure (`runs/third_pass.rst`, `runs/signoff.csv`). The `rtl` check, run alone on the fourth
-pass's clock tree database, proves all 15,447 registers (`runs/rtl_check.rst`).
+Since that run the flow spreads the point table's clock gates after the clock tree and moves each
+gate driver to its gates (the tree builder had stacked all 64 table gates on one spot, 40 um from
+their drivers; `runs/gate_spread.rst`). On the fifth pass's placement that took the densest window
+after the clock tree from 67.0% to 62.7% (none over 65%) and the mean core insertion from 499.0 to
+490.7 ps. The next pass's clock tree and global route from these inputs exist in this machine's
+build folder; they have not been detailed-routed. After a second DRT-1231 stop the repair after
+routing now routes the whole block again from its guides; this has not run.
 
-| Target | Specification | Fourth pass (6:1, RTL of 8c97475, flow of 40d9f48) | Last sign-off (third pass) |
+| Target | Specification | Fifth pass (6:1, RTL of 8c97475, sign-off at 44b15f6) | Fourth pass (flow of 40d9f48) |
 |---|---|---|---|
-| Core clock, base | 1.05 GHz (0.952 ns) | routed and extracted, SS: -12.8 ps over 3 endpoints before the repair; +13.6 ps after it by the repair's own figure, before its reroute | routed and extracted, SS: -42.9 ps over 17 endpoints |
+| Core clock, base | 1.05 GHz (0.952 ns) | sign-off, routed without the repair: -27.3 ps at SS over 26 endpoints | routed, flow's extraction: -12.8 ps over 3 endpoints |
 | Core clock after the ECO | 1.10 GHz (0.909 ns) | not started | not started |
-| Hold | met at SS and FF | routed, before the repair: SS -42.1 ps, TT -59.1 ps, FF -80.9 ps (scan enable free); +10.0 ps after it by the repair's own figure | SS -27.8 ps, TT -42.5 ps, FF -50.0 ps |
-| Detailed routing | no violation | 0 after seven iterations (2 h 53 min) | 21,509 after one iteration |
-| Encode time x lanes | at most 720,000 | 6,064 x 60 = 363,840 (bench at 8c97475) | the same |
-| Output cycles per symbol | at most 2.0 | 290,015 / 145,008 = 1.99999 (bench at 8c97475) | the same |
-| Outline | about 6:1, pins west and east only, die at most 45,000 um2 | core 499.824 x 84.24 um (5.93:1), die 502.0 x 86.4 um (43,371 um2), pins west and east | core 423.414 x 98.82 um (4.3:1) |
-| Utilization of the core less macros | 48% routed | 43.6% placed, 43.6% in the channel and in the east region | 51.2% routed |
-| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 72.4% at the point table, 8 windows over 65%; the stitch trial 67.0%, 2 over | 93.4% at the point table, 49 windows over |
-| Cells | the measured size (specification, Size) | 85,365 at synthesis, 86,890 routed before the repair | 94,702 in the final database |
-| Clock insertion, core | about 400 ps at SS | 495.3 ps mean at placement parasitics | 550.8 ps routed |
-| Clock slew | at most 60 ps at TT | not measured at TT; 256 ps at FF at one point table clock gate, routed (cause fixed since) | 204.5 ps at the point table |
-| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 32.9 to 44.8 ps ahead of their own registers at placement parasitics | 3 of 21 late |
-| SLVT share | at most 25% of cells | 5.25% routed, 5.14% after the repair | 5.09% |
-| Static IR drop | 3% per rail | not run | VDD 2.18%, VSS 2.59% |
-| Coverage, mutants | bars of the sign-off command | RTL of 8c97475, bench of f5012ed: coverage 99.2% of lines and 98.4% of branches; mutants 28 of 30 caught in all and 18 of 20 in control logic, which pass the bars | 98.7% / 98.1%; 96.7% / 90.0% |
+| Hold | met at SS, TT and FF | sign-off: SS +18.9 ps, TT +6.5 ps, FF -15.8 ps over 37 endpoints | flow: SS -42.1, TT -59.1, FF -80.9 ps |
+| Detailed routing | no violation | 0 after five iterations (2 h 31 min); sign-off routing and drc 0 | 0 after seven iterations |
+| LVS | clean | pass (sign-off) | not run |
+| Encode time x lanes | at most 720,000 | 6,064 x 60 = 363,840 (sign-off bench) | the same |
+| Output cycles per symbol | at most 2.0 | 290,015 / 145,008 = 1.99999 (sign-off bench) | the same |
+| Outline | about 6:1, pins west and east only, die at most 45,000 um2 | core 499.824 x 84.24 um (5.93:1), die 502.0 x 86.4 um (43,371 um2), pins west and east | the same |
+| Utilization of the core less macros | 46 to 50% routed | 45.6% routed (`make routed-check`, fails) | 43.6% placed |
+| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 67.0% after the clock tree, 68.5% final; the gate spread trial 62.7% after the clock tree | 72.4% |
+| Cells | the measured size (specification, Size) | 85,344 at synthesis, 85,031 final | 86,890 routed |
+| Clock insertion, core | about 400 ps at SS | 501.3 ps mean routed (`make routed-check`); the gate spread trial 490.7 ps at placement parasitics | 495.3 ps at placement parasitics |
+| Clock slew | at most 60 ps at TT | 55.5 ps (sign-off) | 256 ps at FF at one gate |
+| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 32.9 to 44.8 ps at placement parasitics | the same method |
+| SLVT share | at most 25% of cells | 5.37% | 5.25% |
+| Static IR drop | 3% per rail | 2.38% (16.6 mV, sign-off) | not run |
+| Power | reported | 193.3 mW on the workload run, 175.1 mW in the SRAMs (sign-off) | not run |
+| Coverage, mutants | bars of the sign-off command | 99.2% of lines, 98.4% of branches; mutants 93.3% in all, 90.0% in control logic (sign-off) | 99.2% / 98.4%; 28 of 30 / 18 of 20 |
 
-The SRAM views are typical only, so timing figures through them are estimates. Figures of the fourth
-pass before routing are the flow's own at placement parasitics; routed figures are the flow's own at
-its extraction, not the sign-off command's. Every run that decided something is in `runs/`, whose
+The SRAM views are typical only, so timing figures through them are estimates. Figures marked
+sign-off are the sign-off command's; the others are the flow's own, at placement parasitics before
+routing and at its extraction after it. Every run that decided something is in `runs/`, whose
 table lists them.
 
 ## What is closed and what is open
@@ -85,8 +83,8 @@ Closed:
   `countstop` writes two counters from a bench of its own and runs as `make countstop`.
 - Synthesis keeps every flip-flop and the RTL state encoding (`flow/synth.tcl`), which takes the
   `rtl` check's unproved registers from 2,196 to 1 on a placed database and to 0 of 15,447 on the
-  fourth pass's clock tree database (`runs/rtl_check.rst`); the pending row stays until a sign-off
-  run of a final database.
+  fourth pass's clock tree database (`runs/rtl_check.rst`); the sign-off run of the fifth pass's
+  final database proves every register, and the pending row was removed.
 - The 6:1 outline is sized at the floorplan from the netlist, with the east region sized from its
   contents and a gap after the queue macros; the floorplan check holds the ratio, the pin sides and
   the utilization over the core and in each region (`flow/check_floorplan.py`), and the density check
@@ -96,10 +94,15 @@ Closed:
   the clock tree stage checks (`flow/cts_sram.tcl`, R8), and a buffer at every scan output after
   stitching.
 - Scan chains stitched by clock gate (`flow/scan_stitch.tcl`) and clock nets held to M4 and above at
-  global routing (`flow/route_pre.tcl`); tried through global routing (`runs/stitch_by_gate.rst`),
-  where scan shift passes all 8 chains on the clock tree database.
-- Detailed routing of the 6:1 outline to no violation (fourth pass).
-- The repair after detailed routing (`make eco`) and the three ECO rounds to 1.10 GHz
+  global routing (`flow/route_pre.tcl`), used by the fifth pass: scan shift passes all 8 chains on
+  its final database, and hold at SS and TT is met before any repair.
+- Detailed routing of the 6:1 outline to no violation (fourth and fifth passes), and with it the
+  sign-off command's routing, drc, lvs, rtl, clock slew, port buffer and IR drop checks (fifth pass,
+  `runs/fifth_pass.rst`).
+- The point table's clock gates spread after the clock tree (`flow/cts_gates.tcl`), tried on the
+  clock tree stage (`runs/gate_spread.rst`), where no window is over 65%.
+- The repair after detailed routing (`make eco`), which on the fifth pass repaired but did not
+  finish its detailed route, and the three ECO rounds to 1.10 GHz
   (`make eco-round1` to `eco-round3`), tried on a small stock block only
   (`runs/route_repair_trial.rst`), and the 1.10 GHz revision's SDC and sign-off configuration
   (`signoff/llucmajor_fec_eco.toml`).
@@ -107,14 +110,17 @@ Closed:
   from a final database of this block.
 
 Open:
-- The next pass with the two fixes above: its placement, clock tree and global route are those of
-  the trial (the same input content, commit 56c18cf onward); detailed routing, the repair after
-  routing, the finish and `make signoff` are to run. Every row of `signoff/pending` holds the third
-  pass's figure until that run.
-- The point table's density: the stitch trial's densest window is 67.0%, two windows over 65%.
-- Clock insertion of 495.3 ps (trial 499.0 ps) against about 400 ps.
-- The repair after routing has not finished on this design: on the fourth pass its detailed route
-  over the die took 63 minutes for its first iteration and was stopped in its second.
+- The repair after routing on a routed database of this block: on the fifth pass its detailed route
+  stopped with DRT-1231 in its first and, after the named net's wires were taken off, in its third
+  iteration. Setup at SS (-27.3 ps), hold at FF (-15.8 ps) and data slew at the point table's write
+  data inputs wait for it. The repair now routes the whole block again after a second stop.
+- Routed utilization of 45.6%, under the 46 to 50% band: the core is to shrink by about 1%, which
+  starts a pass from the floorplan.
+- The next pass with the gate spread: its clock tree and global route are built; detailed routing,
+  the repair, the finish and `make signoff` are to run.
+- Density on a routed database (68.5% final on the fifth pass; 62.7% on the gate spread's clock
+  tree database).
+- Clock insertion of 501.3 ps routed (490.7 ps with the gate spread) against about 400 ps.
 - The ECO to 1.10 GHz, the views from final databases and the release.
 - Four mutants survive at 8c97475 (`runs/bench_mutants_coverage.rst`). Three were shown equivalent by
   reading the RTL and the mutated netlist, not by a proof (`mode_adapter` empty-cycle bit 9,
