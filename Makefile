@@ -119,6 +119,7 @@ grt: cts
 		rm -f $(STAMPS)/grt $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/finish; \
 		$(ORFS) clean_route clean_finish >/dev/null; \
 		$(ORFS) NUM_CORES=$(ROUTE_CORES) SKIP_INCREMENTAL_REPAIR=$(ROUTE_SKIP_INCREMENTAL_REPAIR) \
+			ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_TABLE_HOLD_UNCERTAINTY=$(ROUTE_TABLE_HOLD_UNCERTAINTY) \
 			do-5_1_grt && echo $$hash > $(STAMPS)/grt; \
 	else \
 		echo "grt: up to date"; \

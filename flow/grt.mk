@@ -8,3 +8,8 @@
 # before global routing (flow/route_pre.tcl), and setup is repaired again after detailed
 # routing by the ECO stage (flow/eco.tcl).
 ROUTE_SKIP_INCREMENTAL_REPAIR = 1
+
+# Margins of the repair before global routing (flow/route_pre.tcl): setup in ps at SS, and the hold
+# uncertainty in ps of the point table's registers in that repair, against the SDC's 10 ps.
+ROUTE_SETUP_MARGIN = 35
+ROUTE_TABLE_HOLD_UNCERTAINTY = 40

@@ -8,8 +8,37 @@ read_sdc $::env(FUNC_SDC)
 # hold it again.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -verbose
+
+# Margins for what routing adds, taken from the fifth pass, whose clock tree stage met setup and
+# hold with 0 and 10 ps to spare on the same estimate:
+# - Slew: the routed write data bus of the point table (u_point_copy.write_data, one inverter or
+#   buffer to 34 to 65 flops over 66 to 83 um) reached 387 ps at SS against the 320 ps limit, where
+#   placement had estimated 284 ps, about 35% more. Design rules are repaired here 30% under the
+#   limits, so those nets are buffered before routing.
+# - Setup: the worst routed path at SS lost 29 ps against the estimate, so setup is repaired to
+#   ROUTE_SETUP_MARGIN ps.
+# - Hold: the 37 endpoints that failed hold after routing, at FF only (worst -15.8 ps), were point
+#   table registers loaded from u_point_copy.write_data; the other corners kept their margin. The
+#   table's registers get ROUTE_TABLE_HOLD_UNCERTAINTY ps of hold uncertainty in place of the SDC's
+#   10 ps for this repair alone.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
+
+set table_clock_pins [get_pins -hierarchical u_symbol_mapper.u_point_table.g_entry*/CLK]
+puts "route_pre: hold uncertainty $::env(ROUTE_TABLE_HOLD_UNCERTAINTY) ps on [llength $table_clock_pins] point table clock pins"
+set_clock_uncertainty -hold $::env(ROUTE_TABLE_HOLD_UNCERTAINTY) $table_clock_pins
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_clock_uncertainty -hold $table_clock_pins
 detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+    puts "route_pre: $corner $delay worst slack [format %.1f [sta::time_sta_ui [$path slack]]] ps"
+  }
+}
+puts "route_pre: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
 # Global routing keeps more of M2 to M4 free. In the second pass, with the platform's 25% on every
 # layer, global routing filled M2 to 50.6%, M3 to 44.4% and M4 to 38.5% while M5 to M7 stayed under
