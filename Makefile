@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := constraints/llucmajor_fec_func.sdc flow/floorplan.tcl flow/s
 PLACE_INPUTS := flow/place_pre.tcl flow/place_post.tcl flow/pins.tcl flow/scan_stitch.tcl flow/scan.tcl flow/report_place.tcl flow/strip.tcl
 CTS_INPUTS := flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/strip.tcl flow/cts_fold.tcl flow/cts_spine.tcl \
 	flow/cts_leaves.tcl flow/cts_balance.tcl flow/cts_sram.tcl flow/cts_gates.tcl
-GRT_INPUTS := flow/route_pre.tcl flow/grt.mk
+GRT_INPUTS := flow/route_pre.tcl flow/grt_post.tcl flow/grt.mk
 ROUTE_INPUTS := flow/route.mk
 ECO_INPUTS := flow/eco_common.tcl flow/eco_timing.tcl flow/eco_repair.tcl flow/eco.mk constraints/llucmajor_fec_eco_func.sdc
 FINISH_INPUTS := flow/final_pre.tcl
@@ -120,6 +120,8 @@ grt: cts
 		$(ORFS) clean_route clean_finish >/dev/null; \
 		$(ORFS) NUM_CORES=$(ROUTE_CORES) SKIP_INCREMENTAL_REPAIR=$(ROUTE_SKIP_INCREMENTAL_REPAIR) \
 			ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_TABLE_HOLD_UNCERTAINTY=$(ROUTE_TABLE_HOLD_UNCERTAINTY) \
+			POST_GLOBAL_ROUTE_TCL=flow/grt_post.tcl ROUTE_GRT_SETUP_MARGIN=$(ROUTE_GRT_SETUP_MARGIN) \
+			ROUTE_GRT_HOLD_MARGIN=$(ROUTE_GRT_HOLD_MARGIN) \
 			do-5_1_grt && echo $$hash > $(STAMPS)/grt; \
 	else \
 		echo "grt: up to date"; \

@@ -4,12 +4,17 @@
 # The global route stage's own repair_design and repair_timing are skipped. With global-route
 # parasitics, repair_design rerouted the congested channel around the mapper's point table for
 # every net it touched, and took 4 minutes per 1,000 of the block's 96,000 nets (130 minutes
-# projected). Setup and hold were repaired after the clock tree, the scan enable is buffered
-# before global routing (flow/route_pre.tcl), and setup is repaired again after detailed
-# routing by the ECO stage (flow/eco.tcl).
+# projected). Design rules, setup and hold are repaired before global routing on placement
+# estimates (flow/route_pre.tcl), setup and hold again after it on its parasitics
+# (flow/grt_post.tcl), and all of them after detailed routing (flow/eco_repair.tcl).
 ROUTE_SKIP_INCREMENTAL_REPAIR = 1
 
 # Margins of the repair before global routing (flow/route_pre.tcl): setup in ps at SS, and the hold
 # uncertainty in ps of the point table's registers in that repair, against the SDC's 10 ps.
 ROUTE_SETUP_MARGIN = 35
 ROUTE_TABLE_HOLD_UNCERTAINTY = 40
+
+# Margins of the repair after global routing, on its parasitics (flow/grt_post.tcl), in ps: setup
+# at SS, and hold at every corner.
+ROUTE_GRT_SETUP_MARGIN = 20
+ROUTE_GRT_HOLD_MARGIN = 10
