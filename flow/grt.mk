@@ -9,10 +9,8 @@
 # (flow/grt_post.tcl), and all of them after detailed routing (flow/eco_repair.tcl).
 ROUTE_SKIP_INCREMENTAL_REPAIR = 1
 
-# Margins of the repair before global routing (flow/route_pre.tcl): setup in ps at SS, and the hold
-# uncertainty in ps of the point table's registers in that repair, against the SDC's 10 ps.
+# Setup margin in ps at SS of the repair before global routing (flow/route_pre.tcl)
 ROUTE_SETUP_MARGIN = 35
-ROUTE_TABLE_HOLD_UNCERTAINTY = 40
 
 # Margins of the repair after global routing, on its parasitics (flow/grt_post.tcl), in ps: setup
 # at SS, and hold at every corner.

@@ -17,21 +17,18 @@ estimate_parasitics -placement
 #   limits, so those nets are buffered before routing.
 # - Setup: the worst routed path at SS lost 29 ps against the estimate, so setup is repaired to
 #   ROUTE_SETUP_MARGIN ps.
-# - Hold: the 37 endpoints that failed hold after routing, at FF only (worst -15.8 ps), were point
-#   table registers loaded from u_point_copy.write_data; the other corners kept their margin. The
-#   table's registers get ROUTE_TABLE_HOLD_UNCERTAINTY ps of hold uncertainty in place of the SDC's
-#   10 ps for this repair alone. The hold repair keeps the setup margin: without it, hold buffers on
-#   u_mode_adapter.queue_flush (one of 126 ps) took the setup margin of the g_queue residue paths.
+# - Hold: repaired to the clock tree stage's margin, keeping the setup margin. Without it, hold
+#   buffers on u_mode_adapter.queue_flush (one of 126 ps) took the setup margin of the g_queue
+#   residue paths. The fifth pass's 37 routed hold misses at FF (-15.8 ps, point table registers
+#   loaded from u_point_copy.write_data) were first given 40 ps of hold uncertainty on the table's
+#   1,600 registers here; that put 852 hold buffers among the table's flops, a 10 x 10 um window at
+#   80.3%, and it was dropped. The repair on global route parasitics covers them instead.
 # Setup and hold are repaired again on global route parasitics after global routing
 # (flow/grt_post.tcl).
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
 
-set table_clock_pins [get_pins -hierarchical u_symbol_mapper.u_point_table.g_entry*/CLK]
-puts "route_pre: hold uncertainty $::env(ROUTE_TABLE_HOLD_UNCERTAINTY) ps on [llength $table_clock_pins] point table clock pins"
-set_clock_uncertainty -hold $::env(ROUTE_TABLE_HOLD_UNCERTAINTY) $table_clock_pins
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
-unset_clock_uncertainty -hold $table_clock_pins
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
