@@ -16,9 +16,10 @@ unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
 
-# hold at every corner
+# hold at every corner, keeping the setup margin: without it, hold buffers can take the setup slack
+# of the paths that share their nets (seen on the sixth pass's global route, flow/route_pre.tcl)
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 set share [expr {100.0 * [slvt_count] / [logic_cell_count]}]
 puts [format "eco: SLVT %.2f%% of cells after the repair" $share]
