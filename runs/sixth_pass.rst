@@ -1,0 +1,91 @@
+Sixth pass: the point table gate spread and timing repair around global routing
+================================================================================
+
+Inputs
+------
+
+RTL of commit 8c97475 (the freeze). Synthesis, the floorplan and placement are the fifth pass's,
+whose inputs have the same content ("Fifth pass: the scan stitch by clock gate and the clock layer
+range"). The clock tree stage adds the spread of the point table's clock gates
+(``flow/cts_gates.tcl``, "Point table clock gates after the tree, trial on the fifth pass's
+placement") and up to six rounds of SRAM clock taps. Global routing adds the timing repairs
+described below (``flow/route_pre.tcl``, ``flow/grt_post.tcl``). The flow inputs of the routed
+database are those of commit 9fe4d04.
+
+Clock tree
+----------
+
+``make cts`` (8 threads) from the fifth pass's placement, the same inputs as the gate spread trial
+and the same figures: setup/hold +1.62/+9.99 ps at placement parasitics (slow and fast corners),
+1,748 hold buffers, mean core register insertion 490.7 ps at SS (14,708 registers), all 21 SRAM
+clock pins 32.0 to 57.5 ps ahead of their own registers' mean. ``make density`` on the clock tree
+database: densest 10 x 10 um window 62.7%, none over 65%.
+
+Global routing: what the fifth pass showed, and three attempts
+--------------------------------------------------------------
+
+The fifth pass met setup and hold after its clock tree (0 and 10 ps margins at placement
+parasitics) and lost them in routing: setup at SS -27.3 ps, hold at FF -15.8 ps, and 105 pins over
+the 320 ps slew limit, all on the point table's write data bus (``u_point_copy.write_data``). A
+session on this pass's clock tree database shows why the bus passed before routing: bit 3 is one
+INVx3 driving 36 flip-flops over 77 x 10 um, estimated at 284 ps at SS from placement, against
+387 ps routed in the fifth pass (about 35% more).
+
+1. **Repair before global routing on placement estimates** (7edada6). ``flow/route_pre.tcl``
+   repairs design rules 30% under the limits (50 nets buffered beside the scan enable's tree), setup
+   to 35 ps, and hold to 10 ps, with 40 ps of hold uncertainty on the point table's registers for
+   the fifth pass's FF misses. Global routing had no overflow. A session that times the global
+   route on its own parasitics (``estimate_parasitics -global_routing``, SS, TT and FF, scan enable
+   free) showed setup at SS -36.6 ps over 27 endpoints and hold -23.9, -22.3 and -20.2 ps at SS, TT
+   and FF. The worst setup path, ``u_mode_adapter.queue_flush[3]`` to ``g_queue[3]`` residue data,
+   carried two hold buffers (126 and 49 ps): the hold repair had been run without a setup margin, so
+   it spent the setup margin of the paths that share their nets. Detailed routing was stopped in
+   its first iteration.
+2. **Repair after global routing on its parasitics** (98ad216). ``flow/grt_post.tcl`` repairs setup
+   to 20 ps and hold to 10 ps on global route parasitics, with the router's incremental mode, and
+   the hold repair before global routing keeps the setup margin. Timing came out at setup +20.5 ps
+   and hold +10.0 ps at FF, with no overflow, but ``make density`` on the global route database
+   found 27 windows over 65%, the worst at 80.3%. A session that lists the cells of the table's
+   window (x = 411 to 456 um, y = 51 to 66 um) found 852 hold buffers (86.8 um2) among 789 of the
+   table's cells (287.6 um2): the 40 ps uncertainty on 1,600 registers. Detailed routing was stopped
+   after a minute.
+3. **The pass** (9fe4d04): the table's extra uncertainty is dropped and the repair on global route
+   parasitics covers the table's hold.
+
+.. list-table:: Global routing stage of the pass (14 threads, 19.8 minutes)
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Step
+     - Figures
+   * - Design rules before routing, 30% margin
+     - 64 slew and 1 capacitance violations found; 1,756 buffers in 51 nets (1,156 of them the
+       scan enable's tree, as in the fifth pass), 15 cells resized, +0.8% area
+   * - Setup before routing, 35 ps margin (placement)
+     - 100 endpoints; 36 cells resized (31 threshold swaps); worst 35.1 ps
+   * - Hold before routing, 10 ps margin, setup kept
+     - 2,316 endpoints (scan enable free, so the shift paths count); 1,495 hold buffers
+   * - Global routing
+     - no overflow; M2 60.6%, M3 47.7%, M4 55.2%, M5 11.3%, M6 32.0%, M7 0.6%
+   * - Global route parasitics before the repair
+     - setup at SS -15.8 ps, hold at FF -11.0 ps
+   * - Repair on global route parasitics
+     - 266 setup endpoints, 29 threshold swaps; 109 hold endpoints, 114 hold buffers
+   * - After it
+     - setup at SS +21.0 ps, hold at SS +26.2 ps and at FF +10.0 ps, no slew or capacitance
+       violation, no overflow
+   * - ``make density`` on the global route database
+     - densest window 64.6%, none over 65%
+
+The typical corner is not loaded in the global routing session (the flow's corners are SS and FF);
+it is timed after detailed routing.
+
+Detailed routing, first attempt
+-------------------------------
+
+``make route`` (14 threads, no iteration bound) on the global route above. Iteration 0 left 27,522
+violations (the fifth pass 28,352). Iteration 1 stood at 8,176 at 90%, when the machine was shut
+down and the run ended with it. No routed database and no marker report of this attempt exist.
+
+The grt stage's stamp was once rewritten by hand after an edit that only sorted two report lines of
+``flow/route_pre.tcl`` by slack, so that the stage did not run again for a report.
