@@ -1,15 +1,18 @@
 # Settings of the repair after detailed routing (flow/eco_repair.tcl), and of the timing
 # sessions that it shares with the ECO rounds (flow/eco_timing.tcl).
 
-# Setup margin in ps over the flow's own extraction. The flow's extraction and sign-off's are not
-# the same, and the stock flow's last slack has been seen up to 25 ps off sign-off's on a small
-# ASAP7 block, so repairs aim 20 ps above zero.
-ECO_SETUP_MARGIN = 20
+# Setup margin in ps over the flow's own extraction. On the fifth pass's routed database the
+# flow's extraction and sign-off gave the same figures to 0.1 ps (setup at SS -27.3 ps over 26
+# endpoints, -195.5 ps in all; hold +18.9, +6.5 and -15.8 ps at SS, TT and FF; the SDC carries
+# sign-off's derates, 10% on the SRAMs' typical-only views among them), so the margin covers only
+# the nets that the repair reroutes, which it times from placement estimates until they are
+# extracted again. A margin of 20 ps had the fifth pass's repair change 718 cells and 1,406 nets
+# and its detailed route stop twice (DRT-1231); a smaller repair leaves the router less to do.
+ECO_SETUP_MARGIN = 5
 
-# Hold margin in ps at every corner. The SRAM views are typical only and sign-off derates them by
-# 10%, which takes 5 ps off their 50 ps hold time, so 10 ps leaves room for that and for the
-# extraction difference.
-ECO_HOLD_MARGIN = 10
+# Hold margin in ps at every corner, for the same reason (the fifth pass: 696 endpoints under
+# 10 ps at FF, 670 hold buffers, where 37 endpoints failed).
+ECO_HOLD_MARGIN = 4
 
 # the specification's limit on SLVT cells, in percent of all cells
 ECO_SLVT_LIMIT_PCT = 25

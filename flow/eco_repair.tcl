@@ -11,9 +11,12 @@ set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-# setup, worst at SS
+# setup, worst at SS: threshold voltage swaps first, since a swap keeps the cell's outline and pins
+# and so its wires (flow/eco_common.tcl leaves its nets routed); the moves that change nets then
+# take only what the swaps leave, so that the detailed route after the repair has less to do
 unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
 
 # hold at every corner, keeping the setup margin: without it, hold buffers can take the setup slack
