@@ -89,3 +89,39 @@ down and the run ended with it. No routed database and no marker report of this 
 
 The grt stage's stamp was once rewritten by hand after an edit that only sorted two report lines of
 ``flow/route_pre.tcl`` by slack, so that the stage did not run again for a report.
+
+Rebuild on a new machine
+------------------------
+
+The build folder was lost with the machine. ``make route`` from an empty build folder at commit
+457aae6 (8 threads to the clock tree, 14 for global routing) gave the same figures as above at every
+stage: clock tree setup/hold +1.62/+9.99 ps, 1,748 hold buffers, mean core insertion 490.7 ps, SRAM
+taps 32.0 to 57.5 ps ahead; global routing M2 60.6% to M7 0.6% with no overflow, and the repair on
+its parasitics from -15.8 ps setup and -11.0 ps hold at FF to +21.0 and +10.0 ps. The detailed route
+was stopped in its first iteration, since it could not end within the session.
+
+Cells over the core less macros (standard cells without taps and fill, as the floorplan check
+counts them), from a session that reads each database: 45.03% on the clock tree database and
+**46.61%** on the global route database (87,795 cells, 12,772.6 um2), inside the routed band of 46
+to 50%, against 45.6% on the fifth pass's final database.
+
+Outline shrink trial
+--------------------
+
+Before that figure was known, a trial in a build folder of its own sized the core for 49.5% in
+place of 48% (``STRIP_UTILIZATION=49.5`` on the command line, 6 threads): core 496.314 x 83.160 um
+(5.97:1), die 42,530 um2, channel 46.11 um, gap 24.41 um. After its clock tree: setup/hold
++1.39/+9.72 ps, 1,678 hold buffers, mean core insertion 505.5 ps (14.8 ps more), SRAM taps 28.6 to
+50.1 ps ahead, densest 10 x 10 um window 63.6% (none over 65%), 46.46% of the core less macros.
+Its global routing stage did not converge: the hold repair before global routing stood at -5.4 ps
+on the LDPC table SRAM's ``addr_in[4]`` for over 2,000 iterations and was stopped. The outline is
+kept, since the sixth pass already reaches the band.
+
+Repair after routing, changed for the next run
+----------------------------------------------
+
+``flow/eco_repair.tcl`` now repairs setup by threshold voltage swaps first, which keep every wire,
+and the repair's margins are 5 ps for setup and 4 ps for hold (``flow/eco.mk`` gives the reason).
+A session on this pass's global route database, at placement estimates with a 60 ps target, made
+23 swaps and no other change and took the worst setup slack from 33.7 to 51.4 ps. The repair has
+not run on a routed database.
