@@ -40,8 +40,11 @@ Since that run the flow spreads the point table's clock gates after the clock tr
 gate driver to its gates (the tree builder had stacked all 64 table gates on one spot, 40 um from
 their drivers; `runs/gate_spread.rst`). On the fifth pass's placement that took the densest window
 after the clock tree from 67.0% to 62.7% (none over 65%) and the mean core insertion from 499.0 to
-490.7 ps. The next pass's clock tree and global route from these inputs exist in this machine's
-build folder; they have not been detailed-routed. After a second DRT-1231 stop the repair after
+490.7 ps. The sixth pass (`runs/sixth_pass.rst`) repairs timing before and after global routing: on its
+global route parasitics setup is +21.0 ps at SS and hold +10.0 ps at FF, with no overflow and
+46.61% of the core less macros in cells (inside the 46 to 50% band). Its figures repeated exactly
+in a rebuild from an empty build folder at 457aae6. It has not been detailed-routed to its end: the
+first attempt ended with the machine, the second could not end inside its session. After a second DRT-1231 stop the repair after
 routing now routes the whole block again from its guides; this has not run.
 
 | Target | Specification | Fifth pass (6:1, RTL of 8c97475, sign-off at 44b15f6) | Fourth pass (flow of 40d9f48) |
@@ -116,8 +119,9 @@ Open:
   data inputs wait for it. The repair now routes the whole block again after a second stop.
 - Routed utilization of 45.6%, under the 46 to 50% band: the core is to shrink by about 1%, which
   starts a pass from the floorplan.
-- The next pass with the gate spread: its clock tree and global route are built; detailed routing,
-  the repair, the finish and `make signoff` are to run.
+- The sixth pass (gate spread, repair around global routing): its clock tree and global route are
+  built; detailed routing, the repair (now threshold voltage swaps first, margins 5 ps setup and
+  4 ps hold), the finish and `make signoff` are to run.
 - Density on a routed database (68.5% final on the fifth pass; 62.7% on the gate spread's clock
   tree database).
 - Clock insertion of 501.3 ps routed (490.7 ps with the gate spread) against about 400 ps.
