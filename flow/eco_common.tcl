@@ -500,3 +500,87 @@ proc eco_detailed_route {arguments} {
   }
   utl::error FLW 31 "detailed routing stopped on pins without access point in $::env(ECO_ROUTE_ATTEMPTS) attempts"
 }
+
+# The slower twin of a cell at the same outline and pins (SL to L, L to R), or an empty string.
+proc slower_master {master_name} {
+  if {![regsub {_ASAP7_75t_SL$} $master_name _ASAP7_75t_L twin]
+      && ![regsub {_ASAP7_75t_L$} $master_name _ASAP7_75t_R twin]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""
+      || [dont_use $twin] || ![same_footprint $master_name $twin]} {
+    return ""
+  }
+  return $twin
+}
+
+# worst setup slack at any pin of an STA instance, in the user's time unit: through its outputs, and
+# at a register's data inputs, whose setup time grows at a slower threshold voltage
+proc worst_pin_setup {sta_inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $sta_inst] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Hold by threshold voltage. On the worst hold path to each endpoint short of the hold margin at any
+# corner, each data cell is swapped to its slower twin (SL to L, L to R) when the worst setup slack
+# at its pins stays at or above the setup margin afterwards and no new slew violation appears (a
+# slower cell drives its net more weakly); otherwise the swap is undone.
+# A swap keeps the outline and pins, so no wire changes, and it only adds delay to the paths through
+# the cell, so no hold slack gets worse. What is left goes to the hold buffers. Each pass times again
+# and takes the paths that still fail; a cell is swapped at most once a pass. Returns the swap count.
+proc hold_vt_swaps {hold_margin setup_margin passes log_path} {
+  set log [open $log_path w]
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    # the cells are gathered before any swap, since an edit frees the paths of the last search
+    set cells {}
+    set paths 0
+    foreach corner $::env(CORNERS) {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+          -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+        incr paths
+        foreach pin [[$path path] pins] {
+          set sta_inst [$pin instance]
+          set inst [sta::sta_to_db_inst $sta_inst]
+          if {$inst eq "NULL" || ![editable $inst]} {
+            continue
+          }
+          dict set cells [$inst getName] [list $inst $sta_inst]
+        }
+      }
+    }
+    set swapped 0
+    set undone 0
+    set slews [sta::max_slew_violation_count]
+    dict for {name objects} $cells {
+      lassign $objects inst sta_inst
+      set master [[$inst getMaster] getName]
+      set twin [slower_master $master]
+      if {$twin eq "" || [worst_pin_setup $sta_inst] < $setup_margin} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set after [worst_pin_setup $sta_inst]
+      if {$after < $setup_margin || [sta::max_slew_violation_count] > $slews} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr undone
+        continue
+      }
+      puts $log [list $pass $name $master $twin [format %.1f $after]]
+      incr swapped
+    }
+    incr total $swapped
+    puts "eco: hold pass $pass, $paths paths short of the hold margin over the corners, $swapped cells swapped to a slower threshold voltage, $undone swaps undone for setup or slew"
+    if {$swapped == 0} {
+      break
+    }
+  }
+  close $log
+  return $total
+}

@@ -19,7 +19,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
 
-# hold at every corner, keeping the setup margin: without it, hold buffers can take the setup slack
+# hold at every corner: threshold voltage swaps to slower twins first on cells with setup slack to
+# spare, which keep every wire, then hold buffers for what is left
+set hold_swaps [hold_vt_swaps $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 3 \
+  $::env(REPORTS_DIR)/5_5_eco_hold_swaps.txt]
+puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold"
+
+# hold buffers at every corner, keeping the setup margin: without it, hold buffers can take the setup slack
 # of the paths that share their nets (seen on the sixth pass's global route, flow/route_pre.tcl)
 set_dont_use $slvt_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
