@@ -30,10 +30,10 @@ ECO_FREE_PORTS = scan_en
 ECO_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
 # detailed routing attempts of the repair, each after taking the wires off the nets of pins that
 # the router found without an access point (flow/eco_common.tcl)
-ECO_ROUTE_ATTEMPTS = 3
-# incremental: only the nets that the repair changed lose their wires before detailed routing, and
-# the whole block is routed again only after a second DRT-1231 stop; full: the whole block is routed
-# again from its guides at once (flow/eco_common.tcl)
+ECO_ROUTE_ATTEMPTS = 4
+# incremental: only the nets that the repair changed, and after a DRT-1231 stop those that the
+# router named, lose their wires before detailed routing; full: the whole block is routed again from
+# its guides at once (flow/eco_common.tcl)
 ECO_ROUTE_MODE = incremental
 
 # Sign-off times SS, TT and FF, and hold has to be met at all three, so every session loads

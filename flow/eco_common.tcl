@@ -453,9 +453,11 @@ proc eco_unroute_all {} {
 # On the fifth pass's routed database the incremental route stopped with DRT-1231, a pin without
 # an access point, on pins of nets that the repair had not changed: once in its first iteration,
 # and again, after the wires of the first pin's net were taken off, in its third. Each new attempt
-# starts again from the first iteration. So after the first such stop the wires of each net named
-# in this session's log are taken off, and after the second every wire is, and the router runs
-# again, up to ECO_ROUTE_ATTEMPTS times in all.
+# starts again from the first iteration. After each such stop the wires of each net newly named in
+# this session's log are taken off and the router runs again, up to ECO_ROUTE_ATTEMPTS times in
+# all. Routing the whole block again from its guides after a second stop, as this stage once did,
+# is left to ECO_ROUTE_MODE full: on this block it is a detailed route of about 2.5 hours on 14
+# threads (the sixth pass), against 15 to 85 minutes for an incremental attempt (fifth pass).
 proc eco_detailed_route {arguments} {
   set block [ord::get_db_block]
   set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
@@ -479,11 +481,6 @@ proc eco_detailed_route {arguments} {
     }
     if {[llength $pins] == 0} {
       utl::error FLW 32 "detailed routing stopped with DRT-1231, but the log $log names no new pin"
-    }
-    if {$attempt >= 2} {
-      puts "eco: attempt $attempt stopped on [join $pins] (DRT-1231)"
-      eco_unroute_all
-      continue
     }
     foreach pin $pins {
       set slash [string last / $pin]
