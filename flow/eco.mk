@@ -34,7 +34,12 @@ ECO_ROUTE_ATTEMPTS = 4
 # incremental: only the nets that the repair changed, and after a DRT-1231 stop those that the
 # router named, lose their wires before detailed routing; full: the whole block is routed again from
 # its guides at once (flow/eco_common.tcl)
-ECO_ROUTE_MODE = incremental
+# On the sixth pass the incremental route of a repair that changed 32 nets stopped with DRT-1231
+# twice, on a scan enable pin (the fifth pass's first stop, on the same pin) and on a point table D
+# pin, neither on a changed net, and each attempt left more violations than the last (602, 1,204,
+# 1,561 in its first iteration), while the routing stage routes the whole block from its guides to
+# no violation in about an hour on 14 threads. So the repair routes the whole block again.
+ECO_ROUTE_MODE = full
 
 # Sign-off times SS, TT and FF, and hold has to be met at all three, so every session loads
 # the typical libraries as a third corner. The first corner is the slow one.

@@ -125,3 +125,61 @@ and the repair's margins are 5 ps for setup and 4 ps for hold (``flow/eco.mk`` g
 A session on this pass's global route database, at placement estimates with a 60 ps target, made
 23 swaps and no other change and took the worst setup slack from 33.7 to 51.4 ps. The repair has
 not run on a routed database.
+
+Detailed routing to its end
+---------------------------
+
+The build folder was lost a second time with a new machine. ``make route`` from an empty build
+folder at commit e8421b6 (8 threads to the clock tree, 14 for routing) repeated every figure above
+to the global route (clock tree +1.62/+9.99 ps and 1,748 hold buffers; the repair on global route
+parasitics -15.8 → +21.0 ps setup and -11.0 → +10.0 ps hold at FF, 114 hold buffers), in 55 minutes
+to the start of detailed routing. Detailed routing then ran to its end with no iteration bound
+(log ``5_2_route.log``), in 57 minutes with a peak of 35.7 GB:
+
+=========  ==========  ==================
+Iteration  Violations  Elapsed (minutes)
+=========  ==========  ==================
+0          27,522      14.4
+1          3,414       19.5
+2          1,973       13.4
+3          49          6.8
+4          3           2.5
+5          3           0.0
+6          0           0.8
+=========  ==========  ==================
+
+Routed wire 745,089 um and 978,608 vias (the fourth pass: 725,206 um and 971,832 vias).
+
+Density of the routed database, before the repair (``make density`` with ``DENSITY_DB`` the routing
+stage's ``5_route.odb``): densest 10 x 10 um window **64.6%** at x 421 to 431 um, y 56 to 66 um
+(the point table), none of 1,051 over 65%; on the clock tree database of this build 62.7% at the
+same window.
+
+Repair after routing
+--------------------
+
+``make eco`` (8 threads for the timing sessions, 14 for the repair) on the detailed-routed database.
+
+Before the repair, at the flow's own extraction of the routed database with ``scan_en`` free
+(``5_4_eco_before.txt``): setup at SS **+41.1 ps** with no failing endpoint; hold +24.4 ps at SS,
++15.0 ps at TT and **+3.8 ps** at FF, none failing; 5 slew violations and no capacitance violation;
+87,795 cells, 5.27% of them SLVT. The repair before and after global routing had left the fifth
+pass's routed misses behind (-27.3 ps setup, -15.8 ps hold at FF, 105 slew violations).
+
+The repair itself (``5_5_eco_repair.log``): ``repair_design`` found 15 slew violations at its 10%
+margin and resized 3 cells and added 12 buffers on 14 nets; neither setup step found a path under
+the 5 ps margin; one endpoint was short of the 4 ps hold margin, on a path with no cell to swap
+(setup or slew would suffer), and got one hold buffer. SLVT stayed at 5.27%. 32 nets lost their
+wires for the incremental detailed route.
+
+Its incremental detailed route (the 32 nets without wires, every other wire kept) did not hold.
+Its first iteration stood at 602 violations at 30% of the die, and 11 minutes in it stopped with
+DRT-1231 on pin ``SE`` of ``u_ldpc_encoder.u_readout.g_pair[31].even_row[1]``, the same pin as the
+fifth pass's first stop, whose net the repair had not changed. After that net's wires were taken
+off, the second attempt stopped 10 minutes in on pin ``D`` of
+``u_symbol_mapper.u_point_table.g_entry[53].value[16]``, again on an unchanged net, with 1,561
+violations at 70% of its first iteration. Each attempt began with the last one's violations, so it
+was stopped. The pin access step of each attempt had found an access point for every pin
+(``#stdCellPinNoAp = 0``). The routing stage had routed the whole block from its guides to no
+violation in 57 minutes, so the repair now does the same (``ECO_ROUTE_MODE`` full in
+``flow/eco.mk``) and ``make eco`` ran again.
