@@ -136,7 +136,7 @@ views: views-base views-eco
 views-base: finish
 	$(call revision_views,base,$(RESULTS),constraints/llucmajor_fec_func.sdc)
 
-views-eco:
+views-eco: eco-finish
 	$(call revision_views,eco,$(ECO_RESULTS),constraints/llucmajor_fec_eco_func.sdc)
 
 # Sign-off of the 1.10 GHz revision. Its bound on added and moved cells comes from the base's
@@ -146,7 +146,7 @@ ECO_SIGNOFF_CONFIG := signoff/llucmajor_fec_eco.toml
 eco-limit:
 	python3 flow/eco_limit.py --report $(SIGNOFF_OUT)/full/report.json
 
-signoff-eco:
+signoff-eco: eco-finish
 	python3 flow/eco_limit.py --report $(SIGNOFF_OUT)/full/report.json --check
 	signoff run $(ECO_SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/eco
 

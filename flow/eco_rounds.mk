@@ -58,7 +58,7 @@ fi
 @$(MAKE) --no-print-directory eco-record
 endef
 
-.PHONY: eco-base eco-round1 eco-round2 eco-round3 eco-record
+.PHONY: eco-base eco-round1 eco-round2 eco-round3 eco-record eco-finish
 
 eco-base: finish
 	@mkdir -p $(STAMPS) $(ECO_RESULTS) $(ECO_REPORTS)
@@ -80,6 +80,22 @@ eco-round2: eco-round1
 
 eco-round3: eco-round2
 	$(call eco_round,3,eco_round2,$(ECO_RESULTS)/eco_round2.odb,$(ECO_RESULTS)/eco_round2.spef)
+
+# The last round's database is taken to GDS in the flow's eco variant, under the flow's usual names
+# (6_final.odb, 6_final.gds), which the ECO's sign-off configuration and views read. Its SDC is the
+# ECO's own, at 0.909 ns. It reruns when the last round reran.
+ECO_LAST_ROUND = 3
+
+eco-finish: eco-round$(ECO_LAST_ROUND)
+	@hash=$$(cat $(STAMPS)/eco_round$(ECO_LAST_ROUND)); \
+	if [ "$$(cat $(STAMPS)/eco_finish 2>/dev/null)" != "$$hash" ] || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+		rm -f $(STAMPS)/eco_finish $(ECO_RESULTS)/6_*; \
+		cp $(ECO_RESULTS)/eco_round$(ECO_LAST_ROUND).odb $(ECO_RESULTS)/5_route.odb && \
+		cp $(ECO_CLOCK_SDC) $(ECO_RESULTS)/5_route.sdc && \
+		$(ORFS) FLOW_VARIANT=eco do-finish && $(ORFS) FLOW_VARIANT=eco do-gds && echo $$hash > $(STAMPS)/eco_finish; \
+	else \
+		echo "eco finish: up to date"; \
+	fi
 
 ECO_TABLE = runs/eco_rounds.rst
 
