@@ -183,3 +183,25 @@ was stopped. The pin access step of each attempt had found an access point for e
 (``#stdCellPinNoAp = 0``). The routing stage had routed the whole block from its guides to no
 violation in 57 minutes, so the repair now does the same (``ECO_ROUTE_MODE`` full in
 ``flow/eco.mk``) and ``make eco`` ran again.
+
+The second ``make eco`` made the same repair (12 buffers and 3 resized cells for slew, one hold
+buffer, no threshold voltage swap) and then took every signal wire off (89,172 nets) and routed the
+block again from its guides (``5_5_eco_repair.log``): 27,660, 3,470, 2,092, 53, 4, 4 and **0**
+violations after its seven iterations, in 64 minutes on 14 threads with a peak of 40.1 GB; routed
+wire 744,918 um and 979,746 vias.
+
+After the repair, at the flow's extraction of the repaired database (``5_6_eco_after.txt``):
+
+=======  ===========  ===========
+Corner   Setup (ps)   Hold (ps)
+=======  ===========  ===========
+SS       **+40.1**    +25.5
+TT       +267.1       +15.4
+FF       +347.7       **+6.5**
+=======  ===========  ===========
+
+No failing endpoint at any corner, no slew or capacitance violation, 87,808 cells, 5.27% SLVT.
+
+The same database at the ECO's clock of 0.909 ns (``5_7_eco_slack_909.txt``, SS): worst setup
+slack **-2.9 ps**, -10.4 ps in all over 6 endpoints; no endpoint under -10 ps; 95 cells on paths
+under 0 ps, none under -10 ps. This is what the first ECO round starts from.
