@@ -3,18 +3,18 @@ llucmajor_fec,bench_encode_cycles,6064
 llucmajor_fec,bench_lanes,60
 llucmajor_fec,bench_output_cycles,290015
 llucmajor_fec,bench_output_symbols,145008
-llucmajor_fec,cell_area_um2,12500.8
+llucmajor_fec,cell_area_um2,12774.6
 llucmajor_fec,core_area_um2,42105.2
 llucmajor_fec,die_area_um2,43371.4
 llucmajor_fec,encode_lane_cycles,363840
 llucmajor_fec,excepted_endpoints,564
 llucmajor_fec,exceptions,14
-llucmajor_fec,hold_slack_ns,-0.015778
+llucmajor_fec,hold_slack_ns,0.006496
 llucmajor_fec,max_delays_ns,0.9
 llucmajor_fec,output_cycles_per_symbol,1.99999
 llucmajor_fec,period_ns,0.952
-llucmajor_fec,power_mw,193.326
-llucmajor_fec,setup_slack_ns,-0.027281
+llucmajor_fec,power_mw,193.279
+llucmajor_fec,setup_slack_ns,0.04014
 llucmajor_fec,synth_cells,85344
 llucmajor_fec,timed_endpoints,65074
-llucmajor_fec,wire_length_um,745832
+llucmajor_fec,wire_length_um,744919
