@@ -524,6 +524,18 @@ proc worst_pin_setup {sta_inst} {
   return $worst
 }
 
+# worst hold slack at any pin of an STA instance over the corners, in the user's time unit
+proc worst_pin_hold {sta_inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $sta_inst] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Hold by threshold voltage. On the worst hold path to each endpoint short of the hold margin at any
 # corner, each data cell is swapped to its slower twin (SL to L, L to R) when the worst setup slack
 # at its pins stays at or above the setup margin afterwards and no new slew violation appears (a

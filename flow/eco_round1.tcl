@@ -7,6 +7,10 @@ eco_begin
 # Threshold voltage swaps on the worst path to each failing endpoint at SS. A swap keeps the cell's
 # outline and pins, so no wire changes. Each pass times again and takes the paths that still fail.
 # The cells are gathered before any swap, since an edit frees the paths of the last search.
+# A faster cell shortens the hold paths through it too: on the sixth pass a launch flip-flop swapped
+# to SLVT took the scan hop from its output to -11.7 ps of hold at SS. So a swap is undone when the
+# worst hold slack at the cell's pins falls under the hold margin, or under its own value before
+# the swap where that was already lower.
 set corner [lindex $::env(CORNERS) 0]
 set limit [expr {int($::env(ECO_SLVT_LIMIT_PCT) * [logic_cell_count] / 100.0)}]
 set slvt [slvt_count]
@@ -17,23 +21,38 @@ for {set pass 1} {$pass <= $::env(ECO_ROUND1_PASSES)} {incr pass} {
   set cells {}
   foreach path [failing_paths $corner $::env(ECO_SETUP_MARGIN)] {
     incr paths
-    foreach inst [path_cells $path] {
-      dict set cells $inst 1
+    foreach pin [[$path path] pins] {
+      set sta_inst [$pin instance]
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {$inst eq "NULL" || ![editable $inst]} {
+        continue
+      }
+      dict set cells [$inst getName] [list $inst $sta_inst]
     }
   }
   set swapped 0
-  foreach inst [dict keys $cells] {
-    set twin [slvt_master [[$inst getMaster] getName]]
+  set undone 0
+  dict for {name objects} $cells {
+    lassign $objects inst sta_inst
+    set master [[$inst getMaster] getName]
+    set twin [slvt_master $master]
     if {$twin eq "" || $slvt >= $limit} {
       continue
     }
-    puts $log [list $pass [$inst getName] [[$inst getMaster] getName] $twin]
-    replace_cell [$inst getName] $twin
+    set hold_before [worst_pin_hold $sta_inst]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set hold_after [worst_pin_hold $sta_inst]
+    if {$hold_after < $::env(ECO_HOLD_MARGIN) && $hold_after < $hold_before} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr undone
+      continue
+    }
+    puts $log [list $pass $name $master $twin [format %.1f $hold_after]]
     incr slvt
     incr swapped
   }
   incr swaps $swapped
-  puts "eco round 1: pass $pass, $paths paths short of the margin, $swapped cells swapped, SLVT $slvt of limit $limit"
+  puts "eco round 1: pass $pass, $paths paths short of the margin, $swapped cells swapped, $undone swaps undone for hold, SLVT $slvt of limit $limit"
   if {$swapped == 0} {
     break
   }
