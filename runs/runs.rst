@@ -45,6 +45,12 @@ Fifth pass                 global route          n/a     n/a     n/a    0       
 Fifth pass                 detailed route, end   n/a     n/a     n/a    n/a       0       n/a
 Fifth pass                 routed, before ECO    -27.3   -195.5  -15.8  n/a       0       n/a
 Fifth pass                 sign-off, no ECO      -27.3   -195.5  -15.8  n/a       0       12,501 um2
+Sixth pass                 clock tree            +1.62   0       +9.99  n/a       n/a     n/a
+Sixth pass                 global route          +21.0   0       +10.0  0         n/a     12,773 um2
+Sixth pass                 detailed route, end   n/a     n/a     n/a    n/a       0       n/a
+Sixth pass                 routed, before ECO    +41.1   0       +3.8   n/a       0       n/a
+Sixth pass                 routed, after ECO     +40.1   0       +6.5   n/a       0       n/a
+Sixth pass                 sign-off, PASS        +40.1   0       +6.5   n/a       0       12,775 um2
 =========================  ====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
@@ -59,7 +65,8 @@ reset simulation of the netlist" (which fails, with its cause), "Scan shift thro
 "Port budgets set by the SDCs' own commands", "RTL check of the placed and routed databases", "Outline
 of 6:1, trial on the third pass's RTL", "Fourth pass: the frozen RTL of 8c97475 on the 6:1 outline", "Scan stitch by clock gate and clock
 layers, trial on the fourth pass", "Point table clock gates after the tree, trial on the fifth pass's
-placement", "Fifth pass: the scan stitch by clock gate and the clock layer range" and "Repair after routing and ECO rounds, trial on a stock
+placement", "Fifth pass: the scan stitch by clock gate and the clock layer range", "Sixth pass: the point table gate
+spread and timing repair around global routing" and "Repair after routing and ECO rounds, trial on a stock
 block", which has no row here because it ran on another design. Pass 1 of the
 first placement had an open VSS rail, found after the run. The first two placements ran at 120 lanes.
 

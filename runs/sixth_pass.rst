@@ -205,3 +205,43 @@ No failing endpoint at any corner, no slew or capacitance violation, 87,808 cell
 The same database at the ECO's clock of 0.909 ns (``5_7_eco_slack_909.txt``, SS): worst setup
 slack **-2.9 ps**, -10.4 ps in all over 6 endpoints; no endpoint under -10 ps; 95 cells on paths
 under 0 ps, none under -10 ps. This is what the first ECO round starts from.
+
+Sign-off
+--------
+
+``make finish`` took the repaired database to GDS (8 threads), and ``make signoff`` ran the sign-off
+command (1.6d) and the project's own checks on it.
+
+The first run (``signoff/pending`` still holding the fifth pass's three rows) gave SIGNOFF FAIL with
+26 checks passed: the only failed items were those three rows, each with "nothing fails under the
+pending row: remove the row". Its figures:
+
+- setup +40.1 ps at SS and hold +6.5 ps at FF in both modes (func: SS +40.1/+25.5, TT
+  +267.1/+15.4, FF +343.4/+6.5 ps setup/hold); no slew or capacitance item fails;
+- routing 0 violations, drc 0, lvs, rtl (every register proved), equivalence, crossings, gate-level
+  simulation, clock slew 57.1 ps, port buffers;
+- IR drop 2.38% (16.6 mV), power 193.3 mW (175.1 mW in the SRAMs);
+- 87,808 placed cells, 12,774.6 um2 of cells, 744,919 um of wire;
+- coverage 99.2% of lines and 98.4% of branches, mutants 93.3% in all and 90.0% in control logic.
+
+The project's own checks on the same final database:
+
+- ``make routed-check`` passes: 46.6% of the core less macros in cells (channel region 46.6%, east
+  region 46.5%), inside the 46 to 50% band; outline 5.93:1, pins west and east; SLVT 5.27% of
+  87,808 cells; 986 buffers at SRAM inputs. Port registers: core clock skew 11.6 ps at SS and
+  16.0 ps at FF, ingress clock 37.7 and 26.2 ps. Mean insertion of the core clock 490.4 ps at SS
+  (14,729 registers), of the ingress clock 210.1 ps;
+- ``make scan-shift`` passes all 8 chains (15,359 flip-flops, 2,414 cycles);
+- ``make fourstate`` passes (no control output unknown in 1,960 samples after reset);
+- ``make density`` fails: the densest window is **65.0%** (x 421 to 431 um, y 56 to 66 um, the
+  point table), the only one of 1,051 over 65%. It was 64.6% before the repair after routing and
+  62.7% on the clock tree database, where the specification sets the target.
+
+With the three rows removed and ``signoff/pending`` empty, a second ``signoff run --record`` (commit
+a2455bc) gave **SIGNOFF PASS**, 28 checks passed, with the same figures (``runs/signoff.csv``).
+While it ran, another ``make`` target, started after an edit of ``flow/eco_common.tcl`` (an input
+of the repair stage), ran the repair stage again and with it removed the finish stage's files. The
+sign-off command had written its own copy of the final database at its start and cut its DRC
+windows from the GDS before the removal, so its checks read the database of the first run; the own
+checks of that second ``make signoff`` found no database and failed, so the own checks' figures
+above are those of the first run. The repair stage ran again from the same inputs.
