@@ -17,61 +17,56 @@ picture of the third pass, on the old outline, is `doc/images/routed.png` (`runs
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit **8c97475**. The last sign-off run is
-that of the fifth pass (sign-off command 1.6d, commit 44b15f6, `runs/fifth_pass.rst`): the 6:1
-outline with the scan chains stitched by clock gate and the clock nets held to M4 and above at
-global routing, detailed-routed to **no violation** in five iterations, and finished to GDS
-**without** the repair after routing, whose detailed route stopped twice on a pin without an access
-point (DRT-1231). Its verdict was SIGNOFF FAIL with 21 checks passing:
+The base revision is **signed off at 1.05 GHz**: `signoff run signoff/llucmajor_fec.toml --record`
+gave **SIGNOFF PASS** (sign-off command 1.6d, 28 checks passed, none pending) on the final database
+of the sixth pass, at commit **a2455bc** (`runs/sixth_pass.rst`, `runs/signoff.csv`). The RTL is
+frozen at commit **8c97475**. That pass is the 6:1 outline with the point table's clock gates spread
+after the clock tree, timing repaired before and after global routing, detailed routing to no
+violation in seven iterations, and the repair after routing (12 slew buffers, 3 resized cells, one
+hold buffer), which routed the whole block again from its guides to no violation. `signoff/pending`
+is empty.
 
-- routing (0 violations), drc (0), lvs, rtl (every register proved), clock slew (55.5 ps at most),
-  port buffers, IR drop (2.38%) and power pass; the rows of `signoff/pending` for them were removed;
-- still missed: setup at SS **-27.3 ps** over 26 endpoints, hold at FF **-15.8 ps** over 37
-  endpoints (SS and TT pass), and data slew over 320 ps on 105 point table D inputs at SS; these are
-  the rows of `signoff/pending`. The repair's own figures, before its detailed route stopped, were
-  +20.2 ps of setup and +10.0 ps of hold with 670 hold buffers.
+The project's own checks on that final database (the first `make signoff` run of the same database,
+whose only failed sign-off items were the three stale pending rows): the routed floorplan check
+(utilization 46.6% of the core less macros, inside the 46 to 50% band), scan shift through all 8
+chains and the four-state reset simulation pass; the density check fails by one window, **65.0%**
+at the point table against its limit of 65% (62.7% on the clock tree database, where the
+specification sets the target, and 64.6% before the repair after routing). The mean core clock
+insertion is 490.4 ps at SS against about 400 ps (open).
 
-The project's own checks on that final database: scan shift through all 8 chains and the four-state
-reset simulation pass; the densest 10 x 10 um window (68.5%) and the routed utilization of the core
-less macros (45.6%, under the 46 to 50% band) fail. The fifth pass's databases were later removed
-by a rebuild in the build folder (`runs/fifth_pass.rst`), so no routed picture of it exists.
+The 1.10 GHz revision is **not signed off**. The repaired base times at -2.9 ps over 6 endpoints at
+0.909 ns (the flow's extraction at SS). The first ECO round (threshold voltage swaps) has been
+tried once: it reached +6.7 ps of setup with 62 swaps, but took a scan hop to -11.7 ps of hold at
+SS, and now undoes a swap that costs hold (`flow/eco_round1.tcl`); the ECO database, its sign-off
+and the views of both revisions are still to run.
 
-Since that run the flow spreads the point table's clock gates after the clock tree and moves each
-gate driver to its gates (the tree builder had stacked all 64 table gates on one spot, 40 um from
-their drivers; `runs/gate_spread.rst`). On the fifth pass's placement that took the densest window
-after the clock tree from 67.0% to 62.7% (none over 65%) and the mean core insertion from 499.0 to
-490.7 ps. The sixth pass (`runs/sixth_pass.rst`) repairs timing before and after global routing: on its
-global route parasitics setup is +21.0 ps at SS and hold +10.0 ps at FF, with no overflow and
-46.61% of the core less macros in cells (inside the 46 to 50% band). Its figures repeated exactly
-in a rebuild from an empty build folder at 457aae6. It has not been detailed-routed to its end: the
-first attempt ended with the machine, the second could not end inside its session. After a second DRT-1231 stop the repair after
-routing now routes the whole block again from its guides; this has not run.
-
-| Target | Specification | Fifth pass (6:1, RTL of 8c97475, sign-off at 44b15f6) | Fourth pass (flow of 40d9f48) |
+| Target | Specification | Sixth pass (RTL of 8c97475, sign-off at a2455bc) | Fifth pass (sign-off at 44b15f6) |
 |---|---|---|---|
-| Core clock, base | 1.05 GHz (0.952 ns) | sign-off, routed without the repair: -27.3 ps at SS over 26 endpoints | routed, flow's extraction: -12.8 ps over 3 endpoints |
-| Core clock after the ECO | 1.10 GHz (0.909 ns) | not started | not started |
-| Hold | met at SS, TT and FF | sign-off: SS +18.9 ps, TT +6.5 ps, FF -15.8 ps over 37 endpoints | flow: SS -42.1, TT -59.1, FF -80.9 ps |
-| Detailed routing | no violation | 0 after five iterations (2 h 31 min); sign-off routing and drc 0 | 0 after seven iterations |
-| LVS | clean | pass (sign-off) | not run |
+| Core clock, base | 1.05 GHz (0.952 ns) | **SIGNOFF PASS**: setup +40.1 ps at SS (sign-off) | -27.3 ps at SS over 26 endpoints (sign-off, no repair) |
+| Core clock after the ECO | 1.10 GHz (0.909 ns) | base at 0.909 ns: -2.9 ps over 6 endpoints (flow's extraction); ECO database not built | not started |
+| Hold | met at SS, TT and FF | SS +25.5, TT +15.4, FF +6.5 ps in both modes (sign-off) | FF -15.8 ps over 37 endpoints |
+| Detailed routing | no violation | 0 after seven iterations (57 min), and 0 after the repair's full route (64 min); sign-off routing and drc 0 | 0 after five iterations |
+| LVS | clean | pass (sign-off) | pass |
 | Encode time x lanes | at most 720,000 | 6,064 x 60 = 363,840 (sign-off bench) | the same |
 | Output cycles per symbol | at most 2.0 | 290,015 / 145,008 = 1.99999 (sign-off bench) | the same |
-| Outline | about 6:1, pins west and east only, die at most 45,000 um2 | core 499.824 x 84.24 um (5.93:1), die 502.0 x 86.4 um (43,371 um2), pins west and east | the same |
-| Utilization of the core less macros | 46 to 50% routed | 45.6% routed (`make routed-check`, fails) | 43.6% placed |
-| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 67.0% after the clock tree, 68.5% final; the gate spread trial 62.7% after the clock tree | 72.4% |
-| Cells | the measured size (specification, Size) | 85,344 at synthesis, 85,031 final | 86,890 routed |
-| Clock insertion, core | about 400 ps at SS | 501.3 ps mean routed (`make routed-check`); the gate spread trial 490.7 ps at placement parasitics | 495.3 ps at placement parasitics |
-| Clock slew | at most 60 ps at TT | 55.5 ps (sign-off) | 256 ps at FF at one gate |
-| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 32.9 to 44.8 ps at placement parasitics | the same method |
-| SLVT share | at most 25% of cells | 5.37% | 5.25% |
-| Static IR drop | 3% per rail | 2.38% (16.6 mV, sign-off) | not run |
-| Power | reported | 193.3 mW on the workload run, 175.1 mW in the SRAMs (sign-off) | not run |
-| Coverage, mutants | bars of the sign-off command | 99.2% of lines, 98.4% of branches; mutants 93.3% in all, 90.0% in control logic (sign-off) | 99.2% / 98.4%; 28 of 30 / 18 of 20 |
+| Outline | about 6:1, pins west and east only, die at most 45,000 um2 | core 499.824 x 84.24 um (5.93:1), die 502.0 x 86.4 um (43,371 um2), pins west and east (sign-off, `make routed-check`) | the same |
+| Utilization of the core less macros | 46 to 50% routed | **46.6%** (`make routed-check`, passes) | 45.6% (fails) |
+| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 62.7% after the clock tree; 65.0% on the final database, one window over (`make density`, fails) | 67.0% / 68.5% |
+| Cells | the measured size (specification, Size) | 85,344 at synthesis, 87,808 placed (sign-off) | 85,344 / 85,031 |
+| Clock insertion, core | about 400 ps at SS | 490.4 ps mean over 14,729 registers (`make routed-check`) | 501.3 ps |
+| Port skew | reported | core clock 11.6 ps, ingress clock 37.7 ps at SS (`make routed-check`) | 23.0 / 32.0 ps |
+| Clock slew | at most 60 ps at TT | 57.1 ps (sign-off) | 55.5 ps |
+| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 32.0 to 57.5 ps (clock tree stage) | 32.9 to 44.8 ps |
+| SLVT share | at most 25% of cells | 5.27% (`make routed-check`) | 5.37% |
+| Static IR drop | 3% per rail | 2.38% (16.6 mV, sign-off) | 2.38% |
+| Power | reported | 193.3 mW on the workload run, 175.1 mW in the SRAMs (sign-off) | 193.3 mW |
+| Coverage, mutants | bars of the sign-off command | 99.2% of lines, 98.4% of branches; mutants 93.3% in all, 90.0% in control logic (sign-off) | the same |
 
 The SRAM views are typical only, so timing figures through them are estimates. Figures marked
-sign-off are the sign-off command's; the others are the flow's own, at placement parasitics before
-routing and at its extraction after it. Every run that decided something is in `runs/`, whose
-table lists them.
+sign-off are the sign-off command's at a2455bc; those marked with a make target come from the
+project's own scripts on the same final database, in the first `make signoff` run of the sixth pass
+(`runs/sixth_pass.rst`, "Sign-off"). Every run that decided something is in `runs/`, whose table
+lists them.
 
 ## What is closed and what is open
 
@@ -99,33 +94,31 @@ Closed:
 - Scan chains stitched by clock gate (`flow/scan_stitch.tcl`) and clock nets held to M4 and above at
   global routing (`flow/route_pre.tcl`), used by the fifth pass: scan shift passes all 8 chains on
   its final database, and hold at SS and TT is met before any repair.
-- Detailed routing of the 6:1 outline to no violation (fourth and fifth passes), and with it the
-  sign-off command's routing, drc, lvs, rtl, clock slew, port buffer and IR drop checks (fifth pass,
-  `runs/fifth_pass.rst`).
-- The point table's clock gates spread after the clock tree (`flow/cts_gates.tcl`), tried on the
-  clock tree stage (`runs/gate_spread.rst`), where no window is over 65%.
-- The repair after detailed routing (`make eco`), which on the fifth pass repaired but did not
-  finish its detailed route, and the three ECO rounds to 1.10 GHz
-  (`make eco-round1` to `eco-round3`), tried on a small stock block only
-  (`runs/route_repair_trial.rst`), and the 1.10 GHz revision's SDC and sign-off configuration
-  (`signoff/llucmajor_fec_eco.toml`).
-- Hand-off views of each revision (`make views`), tried on a small routed block; none has been built
-  from a final database of this block.
+- Detailed routing of the 6:1 outline to no violation (fourth, fifth and sixth passes).
+- The point table's clock gates spread after the clock tree (`flow/cts_gates.tcl`,
+  `runs/gate_spread.rst`), and timing repaired before and after global routing: 62.7% in the densest
+  window after the clock tree, and the sixth pass's routed database met setup (+41.1 ps) and hold
+  (+3.8 ps at FF) before any repair after routing.
+- The repair after detailed routing (`make eco`): slew and capacitance, setup by threshold voltage
+  swaps and then the other moves, hold by swaps to slower cells and then buffers, and a detailed
+  route of the whole block from its guides, since its incremental route stopped on DRT-1231 on
+  unchanged nets on the fifth and sixth passes (`flow/eco.mk` gives the figures).
+- **Sign-off of the base at 1.05 GHz: SIGNOFF PASS** at a2455bc on the sixth pass (both modes, SS,
+  TT and FF), with `signoff/pending` empty; routed utilization 46.6%, scan shift and the four-state
+  reset simulation pass on its final database.
+- The three ECO rounds to 1.10 GHz (`make eco-round1` to `eco-round3`), the step that takes the last
+  round to GDS (`make eco-finish`), the 1.10 GHz revision's SDC and sign-off configuration
+  (`signoff/llucmajor_fec_eco.toml`) and the hand-off views (`make views`) are written; of them only
+  the base timing at 0.909 ns and one try of round 1 have run on this block.
 
 Open:
-- The repair after routing on a routed database of this block: on the fifth pass its detailed route
-  stopped with DRT-1231 in its first and, after the named net's wires were taken off, in its third
-  iteration. Setup at SS (-27.3 ps), hold at FF (-15.8 ps) and data slew at the point table's write
-  data inputs wait for it. The repair now routes the whole block again after a second stop.
-- Routed utilization of 45.6%, under the 46 to 50% band: the core is to shrink by about 1%, which
-  starts a pass from the floorplan.
-- The sixth pass (gate spread, repair around global routing): its clock tree and global route are
-  built; detailed routing, the repair (now threshold voltage swaps first, margins 5 ps setup and
-  4 ps hold), the finish and `make signoff` are to run.
-- Density on a routed database (68.5% final on the fifth pass; 62.7% on the gate spread's clock
-  tree database).
-- Clock insertion of 501.3 ps routed (490.7 ps with the gate spread) against about 400 ps.
-- The ECO to 1.10 GHz, the views from final databases and the release.
+- Density on the final database: 65.0% in one window at the point table, over the check's 65%
+  (62.7% after the clock tree, where the specification sets the target). The twelve slew buffers and
+  the full reroute of the repair after routing added 0.4 points there.
+- Clock insertion of 490.4 ps mean at SS (routed) against about 400 ps.
+- The ECO to 1.10 GHz: the base times at -2.9 ps over 6 endpoints at 0.909 ns; round 1's first try
+  reached +6.7 ps of setup but cost hold on a scan hop (-11.7 ps at SS), and now undoes such swaps.
+  The ECO database, its sign-off, the views of both revisions and the release are to run.
 - Four mutants survive at 8c97475 (`runs/bench_mutants_coverage.rst`). Three were shown equivalent by
   reading the RTL and the mutated netlist, not by a proof (`mode_adapter` empty-cycle bit 9,
   `framer_sf_header` bound, a column reader's skip bit 5). The `ldpc_encoder` `counting` mutant adds a
@@ -148,6 +141,7 @@ command, which is the project's sign-off.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stages to GDS, each rerun only when its inputs' content changes; `eco` is the repair after routing |
 | `make size` | a second synthesis that keeps each top-level instance whole and gives cells, flip-flops, clock gates and area by unit, with the flat netlist's flip-flops by unit |
 | `make eco-base`, `make eco-round1`, `make eco-round2`, `make eco-round3` | the timing ECO to 1.10 GHz: the base timed at 0.909 ns, then each round on the previous round's database, each with its record line |
+| `make eco-finish` | takes the last ECO round's database to GDS in the flow's eco variant, with the 1.10 GHz SDC, for the ECO's sign-off and views |
 | `make eco-record` | collects the rounds' record lines into `runs/eco_rounds.rst` |
 | `make signoff` | the flow to GDS, then `signoff run` in both modes at every corner and the project's own checks on the final database |
 | `make views` | the hand-off views of both revisions (`make views-base`, `make views-eco`), in `build/views/` |
