@@ -245,3 +245,8 @@ sign-off command had written its own copy of the final database at its start and
 windows from the GDS before the removal, so its checks read the database of the first run; the own
 checks of that second ``make signoff`` found no database and failed, so the own checks' figures
 above are those of the first run. The repair stage ran again from the same inputs.
+
+The repair stage's second run, from the same inputs, wrote a final database whose SHA-256 equals
+that of the copy that the sign-off command had exported at its start
+(``build/signoff/full/layout/final.odb``), so the database in the build folder is the one signed
+off.
