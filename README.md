@@ -13,7 +13,8 @@ The picture is the placement of the fourth pass on the 6:1 outline (502.0 x 86.4
 `flow/place_image.py` in `make place`: stream queues (green) at the west end, the LDPC table (red)
 and parity and frame buffer macros (orange) along the north and south edges, the standard cells in
 the channel between them, the gap after the queues and the east region without macros. The routed
-picture of the third pass, on the old outline, is `doc/images/routed.png` (`runs/third_pass.rst`).
+picture of the signed-off sixth pass (signal layers M2 to M7 of its final GDS, drawn by
+`make routed-image` from the database of a2455bc) is `doc/images/routed.png`.
 
 ## Status
 
