@@ -250,3 +250,24 @@ The repair stage's second run, from the same inputs, wrote a final database whos
 that of the copy that the sign-off command had exported at its start
 (``build/signoff/full/layout/final.odb``), so the database in the build folder is the one signed
 off.
+
+ECO round 1 at 0.909 ns, tried
+------------------------------
+
+``make eco-base`` and ``make eco-round1`` ran on the signed-off final database (8 threads; the
+record is ``runs/eco_rounds.rst``, written by ``make eco-record``). Round 0, the base at 0.909 ns:
+-2.9 ps over 6 endpoints at SS, hold +25.5 ps at SS and +6.5 ps at FF. Round 1 swapped 62 cells on
+the paths of the 12 endpoints short of its 5 ps margin to SLVT, with no cell added or moved, and
+reached **+6.7 ps** of setup at SS with no failing endpoint, SLVT 5.34%, but hold at SS fell to
+**-11.7 ps**: a launch flip-flop swapped from RVT to SLVT,
+``u_mode_adapter.queue_flush[4]``, drives a scan hop into the SI pin of
+``u_config_unit.u_regs.stage1_stream[12]``, and its clock to QN fell to 52.0 ps.
+
+A first try of the round had no hold guard. The second, with the guard that undoes a swap which
+takes the worst hold slack at the cell's pins under the 4 ps margin, made the same 62 swaps and
+undid none. A session that loads the round's inputs and makes that one swap shows why: there the
+path times at +47.4 ps of hold after the swap, with 87.2 ps from clock to QN, against 52.0 ps at
+the extraction of the round's database. The round's session reads the base's extraction after the
+resizer's placement estimate, and on this net its timing does not match the extraction of the same
+wires; the cause is not yet established. The round's database is not taken further, and no ECO
+database has been finished or signed off.

@@ -36,10 +36,11 @@ specification sets the target, and 64.6% before the repair after routing). The m
 insertion is 490.4 ps at SS against about 400 ps (open).
 
 The 1.10 GHz revision is **not signed off**. The repaired base times at -2.9 ps over 6 endpoints at
-0.909 ns (the flow's extraction at SS). The first ECO round (threshold voltage swaps) has been
-tried once: it reached +6.7 ps of setup with 62 swaps, but took a scan hop to -11.7 ps of hold at
-SS, and now undoes a swap that costs hold (`flow/eco_round1.tcl`); the ECO database, its sign-off
-and the views of both revisions are still to run.
+0.909 ns (the flow's extraction at SS). The first ECO round (threshold voltage swaps, no cell
+added or moved) reached +6.7 ps of setup at SS with 62 swaps, but took a scan hop to -11.7 ps of
+hold at SS (`runs/eco_rounds.rst`). Its guard against swaps that cost hold did not act, because the
+round's own session times that net unlike the extraction (`runs/sixth_pass.rst`, "ECO round 1 at
+0.909 ns, tried"). The ECO database, its sign-off and the views of both revisions are still to run.
 
 | Target | Specification | Sixth pass (RTL of 8c97475, sign-off at a2455bc) | Fifth pass (sign-off at 44b15f6) |
 |---|---|---|---|
@@ -117,9 +118,10 @@ Open:
   (62.7% after the clock tree, where the specification sets the target). The twelve slew buffers and
   the full reroute of the repair after routing added 0.4 points there.
 - Clock insertion of 490.4 ps mean at SS (routed) against about 400 ps.
-- The ECO to 1.10 GHz: the base times at -2.9 ps over 6 endpoints at 0.909 ns; round 1's first try
-  reached +6.7 ps of setup but cost hold on a scan hop (-11.7 ps at SS), and now undoes such swaps.
-  The ECO database, its sign-off, the views of both revisions and the release are to run.
+- The ECO to 1.10 GHz: the base times at -2.9 ps over 6 endpoints at 0.909 ns; round 1 reaches
+  +6.7 ps of setup but costs hold on a scan hop (-11.7 ps at SS), which its hold guard misses since
+  the round's session times that net unlike the extraction (cause not established). The ECO
+  database, its sign-off, the views of both revisions and the release are to run.
 - Four mutants survive at 8c97475 (`runs/bench_mutants_coverage.rst`). Three were shown equivalent by
   reading the RTL and the mutated netlist, not by a proof (`mode_adapter` empty-cycle bit 9,
   `framer_sf_header` bound, a column reader's skip bit 5). The `ldpc_encoder` `counting` mutant adds a
