@@ -1,16 +1,17 @@
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_wires.tcl]
 
 eco_load $::env(ECO_ROUND_INPUT)
 eco_read_timing $::env(ECO_SDC) $::env(ECO_ROUND_INPUT_SPEF) 1
 eco_begin
 
 # Threshold voltage swaps on the worst path to each failing endpoint at SS. A swap keeps the cell's
-# outline and pins, so no wire changes. Each pass times again and takes the paths that still fail.
+# outline and pins, so its wires are kept (swap_keeping_wires) and nothing is routed again. Each
+# pass times again and takes the paths that still fail.
 # The cells are gathered before any swap, since an edit frees the paths of the last search.
-# A faster cell shortens the hold paths through it too: on the sixth pass a launch flip-flop swapped
-# to SLVT took the scan hop from its output to -11.7 ps of hold at SS. So a swap is undone when the
-# worst hold slack at the cell's pins falls under the hold margin, or under its own value before
-# the swap where that was already lower.
+# A faster cell shortens the hold paths through it too, so a swap is undone when the worst hold slack
+# at the cell's pins falls under the hold margin, or under its own value before the swap where that
+# was already lower.
 set corner [lindex $::env(CORNERS) 0]
 set limit [expr {int($::env(ECO_SLVT_LIMIT_PCT) * [logic_cell_count] / 100.0)}]
 set slvt [slvt_count]
@@ -40,10 +41,10 @@ for {set pass 1} {$pass <= $::env(ECO_ROUND1_PASSES)} {incr pass} {
       continue
     }
     set hold_before [worst_pin_hold $sta_inst]
-    $inst swapMaster [[ord::get_db] findMaster $twin]
+    swap_keeping_wires $inst $twin
     set hold_after [worst_pin_hold $sta_inst]
     if {$hold_after < $::env(ECO_HOLD_MARGIN) && $hold_after < $hold_before} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
+      swap_keeping_wires $inst $master
       incr undone
       continue
     }
@@ -61,3 +62,4 @@ close $log
 puts "eco round 1: $swaps cells swapped"
 
 eco_end eco_round1
+check_wired_nets "eco round 1"

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_wires.tcl]
 
 eco_load $::env(ECO_ROUND_INPUT)
 eco_read_timing $::env(ECO_SDC) $::env(ECO_ROUND_INPUT_SPEF) 1
@@ -35,3 +36,4 @@ close $log
 puts "eco round 2: [dict get $counts size] drivers sized up, [dict get $counts buffer] buffers added"
 
 eco_end eco_round2
+check_wired_nets "eco round 2"

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_wires.tcl]
 
 eco_load $::env(ECO_ROUND_INPUT)
 eco_read_timing $::env(ECO_SDC) $::env(ECO_ROUND_INPUT_SPEF) 1
@@ -36,7 +37,7 @@ foreach entry [concat $gated $others] {
     set twin [slvt_master [[$inst getMaster] getName]]
     if {$twin ne "" && $slvt < $limit} {
       puts $log [list swap [$inst getName] [[$inst getMaster] getName] $twin]
-      replace_cell [$inst getName] $twin
+      swap_keeping_wires $inst $twin
       incr slvt
       dict incr counts swap
     }
@@ -58,3 +59,4 @@ close $log
 puts "eco round 3: [dict get $counts swap] cells swapped, [dict get $counts size] drivers sized up, [dict get $counts buffer] buffers added"
 
 eco_end eco_round3
+check_wired_nets "eco round 3"

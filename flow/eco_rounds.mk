@@ -23,7 +23,7 @@ ECO_ROUND_SETTINGS = ECO_SDC=$(ECO_CLOCK_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGI
 	ECO_LONG_NET_UM=$(ECO_LONG_NET_UM) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
 	ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_MODE=$(ECO_ROUTE_MODE)
 
-ECO_ROUND_INPUTS := flow/eco_common.tcl flow/eco_timing.tcl flow/eco_record.py flow/eco_rounds.mk \
+ECO_ROUND_INPUTS := flow/eco_common.tcl flow/eco_wires.tcl flow/eco_timing.tcl flow/eco_record.py flow/eco_rounds.mk \
 	constraints/llucmajor_fec_eco_func.sdc
 
 # timing of one round's database at the ECO's clock, with its cell list and worst paths
