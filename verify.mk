@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/llucmajor_fec.toml
 SIGNOFF_OUT := build/signoff
 PLACED_ODB := $(RESULTS)/3_place.odb
 
-.PHONY: model cases bench countstop mutants coverage early fourstate scan-shift routed-check density signoff ci views routed-image
+.PHONY: model cases bench countstop mutants coverage early fourstate scan-shift routed-check routed-check-eco density signoff ci views routed-image
 
 model:
 	python3 model/selftest.py
@@ -61,12 +61,14 @@ fourstate: $(FOURSTATE_NETLIST)
 DENSITY_DB ?= $(RESULTS)/4_cts.odb
 DENSITY_LIMIT := 65
 
+DENSITY_REPORTS ?= $(REPORTS)
+
 density:
-	mkdir -p $(REPORTS)
-	DENSITY_ODB=$(DENSITY_DB) DENSITY_OUT=$(REPORTS)/density_outlines.txt \
+	mkdir -p $(DENSITY_REPORTS)
+	DENSITY_ODB=$(DENSITY_DB) DENSITY_OUT=$(DENSITY_REPORTS)/density_outlines.txt \
 		openroad -no_init -no_splash -threads 1 -exit flow/density.tcl
-	python3 flow/density.py $(REPORTS)/density_outlines.txt --limit $(DENSITY_LIMIT) > $(REPORTS)/density.txt; \
-		status=$$?; cat $(REPORTS)/density.txt; exit $$status
+	python3 flow/density.py $(DENSITY_REPORTS)/density_outlines.txt --limit $(DENSITY_LIMIT) > $(DENSITY_REPORTS)/density.txt; \
+		status=$$?; cat $(DENSITY_REPORTS)/density.txt; exit $$status
 
 # shift a pattern through every chain of a placed netlist, SCAN_DB=... for another database
 SCAN_DB ?= $(PLACED_ODB)
@@ -77,16 +79,29 @@ scan-shift:
 # The routed database's own figures: the floorplan check again, skew and insertion delay at the
 # port registers, the threshold voltage mix and the buffers at SRAM inputs.
 ROUTED_REPORTS := $(REPORTS)/routed
+ECO_ROUTED_REPORTS := $(WORK_HOME)/reports/asap7/llucmajor_fec/eco/routed
+
+# (1: flow variant, 2: its functional SDC, 3: its reports folder)
+define routed_check
+mkdir -p $(3)
+$(ORFS) FLOW_VARIANT=$(1) FUNC_SDC=$(2) run RUN_SCRIPT=flow/report_routed.tcl RUN_LOG_NAME_STEM=6_routed_report \
+	REPORTS_DIR=$(abspath $(3))
+python3 flow/check_floorplan.py --facts $(3)/3_place_facts.json --cells $(3)/3_place_cells.txt \
+	--settings flow/config.mk --settings flow/backend.mk --routed $(3)/6_routed_figures.txt
+endef
 
 routed-check:
-	mkdir -p $(ROUTED_REPORTS)
-	$(ORFS) run RUN_SCRIPT=flow/report_routed.tcl RUN_LOG_NAME_STEM=6_routed_report REPORTS_DIR=$(abspath $(ROUTED_REPORTS))
-	python3 flow/check_floorplan.py --facts $(ROUTED_REPORTS)/3_place_facts.json --cells $(ROUTED_REPORTS)/3_place_cells.txt \
-		--settings flow/config.mk --settings flow/backend.mk --routed $(ROUTED_REPORTS)/6_routed_figures.txt
+	$(call routed_check,base,constraints/llucmajor_fec_func.sdc,$(ROUTED_REPORTS))
 
-# Sign-off of the routed block: the command at every corner in both modes, then the project's
-# own scripts on the final database. Every step runs, and the summary counts the failures. The
+routed-check-eco:
+	$(call routed_check,eco,constraints/llucmajor_fec_eco_func.sdc,$(ECO_ROUTED_REPORTS))
+
+# Sign-off of both revisions: the command at every corner in both modes on the base, then the
+# project's own checks on its final database, then the ECO rounds, the command on the ECO database
+# and the own checks again on it. Every step runs, and the summary counts the failures. The
 # command's figures go to runs/signoff.csv (--record), which is committed after a deciding run.
+SIGNOFF_STEPS := 10
+
 signoff: finish
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full || failed=$$((failed + 1)); \
@@ -94,7 +109,12 @@ signoff: finish
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESULTS)/6_final.odb || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory fourstate FOURSTATE_ODB=$(RESULTS)/6_final.odb FOURSTATE_OUT=build/fourstate_final || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory density DENSITY_DB=$(RESULTS)/6_final.odb || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 5 steps failed"; \
+	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory routed-check-eco || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_ODB=$(ECO_RESULTS)/6_final.odb FOURSTATE_OUT=build/fourstate_eco || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory density DENSITY_DB=$(ECO_RESULTS)/6_final.odb DENSITY_REPORTS=$(ECO_REPORTS) || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; \
 	test $$failed -eq 0
 
 # each step runs even after a failure, and the summary line counts them

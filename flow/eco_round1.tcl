@@ -3,11 +3,11 @@ source [file join [file dirname [info script]] eco_wires.tcl]
 
 eco_load $::env(ECO_ROUND_INPUT)
 eco_read_timing $::env(ECO_SDC) $::env(ECO_ROUND_INPUT_SPEF) 1
-eco_begin
 
 # Threshold voltage swaps on the worst path to each failing endpoint at SS. A swap keeps the cell's
-# outline and pins, so its wires are kept (swap_keeping_wires) and nothing is routed again. Each
-# pass times again and takes the paths that still fail.
+# outline and pins, so its wires stay. The swaps are made before the global router's incremental
+# mode starts (eco_begin), since that mode takes the wires off the nets of every cell swapped while
+# it runs. Each pass times again and takes the paths that still fail.
 # The cells are gathered before any swap, since an edit frees the paths of the last search.
 # A faster cell shortens the hold paths through it too, so a swap is undone when the worst hold slack
 # at the cell's pins falls under the hold margin, or under its own value before the swap where that
@@ -41,10 +41,10 @@ for {set pass 1} {$pass <= $::env(ECO_ROUND1_PASSES)} {incr pass} {
       continue
     }
     set hold_before [worst_pin_hold $sta_inst]
-    swap_keeping_wires $inst $twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
     set hold_after [worst_pin_hold $sta_inst]
     if {$hold_after < $::env(ECO_HOLD_MARGIN) && $hold_after < $hold_before} {
-      swap_keeping_wires $inst $master
+      $inst swapMaster [[ord::get_db] findMaster $master]
       incr undone
       continue
     }
@@ -60,6 +60,8 @@ for {set pass 1} {$pass <= $::env(ECO_ROUND1_PASSES)} {incr pass} {
 }
 close $log
 puts "eco round 1: $swaps cells swapped"
+
+eco_begin
 
 eco_end eco_round1
 check_wired_nets "eco round 1"

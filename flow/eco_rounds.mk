@@ -23,7 +23,7 @@ ECO_ROUND_SETTINGS = ECO_SDC=$(ECO_CLOCK_SDC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGI
 	ECO_LONG_NET_UM=$(ECO_LONG_NET_UM) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
 	ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_MODE=$(ECO_ROUTE_MODE)
 
-ECO_ROUND_INPUTS := flow/eco_common.tcl flow/eco_wires.tcl flow/eco_timing.tcl flow/eco_record.py flow/eco_rounds.mk \
+ECO_ROUND_INPUTS := flow/eco_common.tcl flow/eco_timing.tcl flow/eco_record.py flow/eco_rounds.mk \
 	constraints/llucmajor_fec_eco_func.sdc
 
 # timing of one round's database at the ECO's clock, with its cell list and worst paths
@@ -44,7 +44,7 @@ eco_round_record = python3 flow/eco_record.py line --round $(1) --base-cells $(E
 # (1: round number, 2: the previous stamp, 3: the input database, 4: the input's parasitics)
 define eco_round
 @mkdir -p $(STAMPS) $(ECO_RESULTS) $(ECO_REPORTS)
-@hash=$$(cat $(STAMPS)/$(2))$(call hash,flow/eco_round$(1).tcl $(ECO_ROUND_INPUTS)); \
+@hash=$$(cat $(STAMPS)/$(2))$(call hash,flow/eco_round$(1).tcl flow/eco_wires.tcl $(ECO_ROUND_INPUTS)); \
 if [ "$$(cat $(STAMPS)/eco_round$(1) 2>/dev/null)" != "$$hash" ] || [ ! -f $(ECO_RESULTS)/eco_round$(1).odb ]; then \
 	rm -f $(STAMPS)/eco_round$(1) $(ECO_REPORTS)/eco_round$(1)_drc.rpt; \
 	$(ECO_ROUND_ORFS) run RUN_SCRIPT=flow/eco_round$(1).tcl RUN_LOG_NAME_STEM=eco_round$(1) $(ECO_ROUND_SETTINGS) \
