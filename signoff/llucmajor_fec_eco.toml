@@ -29,6 +29,10 @@ start = "$base_results/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 
+# The workload runs the core clock at the ECO's period, as the power check asks.
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [[goal]]
 figure = "period_ns"
 max = 0.9091
