@@ -35,12 +35,17 @@ Both revisions share the scan shift SDC, ``constraints/llucmajor_fec_shift.sdc``
 Status
 ======
 
-Neither revision is signed off. Every figure of a run, such as slack, area, utilization, power and IR drop,
-comes from the runs table in ``runs/`` and holds only for the run that it names. The SRAM views are typical
-only, so timing and power figures that involve the macros are estimates. The base's routed database does
-not yet pass sign-off (``signoff/pending`` lists each miss), and the ECO rounds that make the 1.10 GHz
-database have not run on it. The rules that the design review leaves to the host and to the chip
-(findings R10 and R15) are given below.
+The base revision is signed off at 1.05 GHz: the sign-off command gave SIGNOFF PASS in both modes at SS,
+TT and FF on the final database of the sixth pass, at commit a2455bc (README, Status; ``runs/signoff.csv``).
+The ECO revision is signed off at 1.10 GHz: SIGNOFF PASS on the final database of ECO round 3, made
+from the base's final database by threshold voltage swaps alone (62 cells to SLVT, none added or moved),
+with setup +5.8 ps at SS and hold +6.5 ps at FF at 909 ps (``runs/eco_to_1100.rst``).
+That sign-off ran at commit ee11826.
+
+Every figure of a run, such as slack, area, utilization, power and IR drop, comes from the runs table in
+``runs/`` and holds only for the run that it names. The SRAM views are typical only, so timing and power
+figures that involve the macros are estimates. The rules that the design review leaves to the host and to
+the chip (findings R10 and R15) are given below.
 
 Clocks
 ======
@@ -69,10 +74,12 @@ for, and not the DAC clock with an enable. The ingress and reply interfaces are 
 goes through its crossings, which its SDC bounds to 900 ps.
 
 The clock tree is built from the ``core_clk`` pin on the east edge along the strip, and from the
-``ingress_clk`` pin on the west edge. Its insertion delay is carried in each revision's Liberty models. In
-the first full pass the mean insertion delay at the port registers was 550.8 ps (SS) and 301.6 ps (FF) on
-``core_clk``, and 205.5 ps and 104.5 ps on ``ingress_clk`` (``make routed-check``, third pass). The fourth
-pass's core clock spine gave 495.3 ps at SS at placement parasitics, and has no routed figure yet.
+``ingress_clk`` pin on the west edge. Its insertion delay is carried in each revision's Liberty models.
+On the base's final database the mean insertion delay over all registers is 490.4 ps at SS and 273.7 ps
+at FF on ``core_clk``, and 210.1 ps and 107.0 ps on ``ingress_clk``; at the port registers it is 491.5 ps
+and 272.8 ps on ``core_clk`` (skew 11.6 ps and 16.0 ps) and 209.7 ps and 106.8 ps on ``ingress_clk``
+(skew 37.7 ps and 26.2 ps) (``make routed-check``, sixth pass). The ECO keeps the clock tree, so the ECO
+revision's insertion differs from the base's only by the extraction of the nets that it routes again.
 
 Port budgets
 ============
@@ -200,10 +207,10 @@ Pins
 ====
 
 The long north and south edges carry no pins. The pins sit on the west and east edges, within the span of
-the central channel between the macro rows, on M4. The positions below are those of the placed database of
-the fourth pass (die 501.984 x 86.4 um, commit dc6c755), where y counts from the south edge. The pin placer chooses the
-exact positions within each edge's span, so the LEF abstract of each revision is the reference. The ECO
-keeps every pin, so the two revisions have the same pins.
+the central channel between the macro rows, on M4. The positions below are those of the base's LEF
+abstract (``make views-base`` on the final database of the sixth pass, die 501.984 x 86.4 um), where y
+counts from the south edge. The ECO keeps every pin, and its sign-off holds the pins and their order to
+the base's final database, so the two revisions have the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -214,14 +221,14 @@ keeps every pin, so the two revisions have the same pins.
      - Count
      - Span (y, um)
    * - west
-     - ``ingress_clk``, ``ingress_rst_n``, ``s_axis_*``, ``m_axis_reply_*``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+     - ``ingress_clk`` (y 66.444), ``ingress_rst_n`` (y 32.556), ``s_axis_*``, ``m_axis_reply_*``,
+       ``scan_en``, ``scan_in``, ``scan_out``
      - 141
-     - 18.9 to 67.5
+     - 18.924 to 67.500
    * - east
-     - ``core_clk``, ``core_rst_n``, ``shaper_*``
+     - ``core_clk`` (y 18.924), ``core_rst_n`` (y 35.340), ``shaper_*``
      - 30
-     - 18.9 to 59.6
+     - 18.924 to 59.628
 
 The ingress side of the block therefore faces the scheduler and the shaper side faces the shaper, and no
 signal of the block crosses a neighbouring channel.
@@ -229,18 +236,19 @@ signal of the block crosses a neighbouring channel.
 Power
 =====
 
-The supply nets are ``VDD`` and ``VSS``. Their pins are the block's M9 straps, 20 for each rail, which cross
-the strip at a regular pitch along its whole length, and the chip grid must connect to them over the whole
-length. Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9
-straps for distribution.
+The supply nets are ``VDD`` and ``VSS``. Their pins are the block's M9 straps, 24 shapes for each rail in
+the LEF abstract, which cross the strip at a regular pitch along its whole length, and the chip grid must
+connect to them over the whole length. Signals route on M2 to M7. The grid uses M1 and M2 rails, M5 and M6
+straps, and M7, M8 and M9 straps for distribution.
 
 The static IR drop inside the block is held within 3% of the supply on each rail, 21 mV at the typical
 0.70 V, measured from the M9 pins. It counts 6 mW for each of the twelve 256x64 macros, 4 mW for each of the
 eight 128x64 macros and 9 mW for the 2048x39, 113 mW or 161 mA in all, plus the standard cells at the power
 of the workload run. In a hierarchy the drops of the levels add, so the block takes 3% of the chip's budget
 for itself, and the chip's grid down to the block's M9 pins must stay within what is left of the chip's
-budget. In the first full pass the block's own drop was 2.18% on VDD and 2.59% on VSS, at 196.3 mW (sign-off
-run of the third pass).
+budget. On the base's final database the block's own drop is 2.38% (16.6 mV) on VDD and 1.92% (13.4 mV) on
+VSS, both worst at the queue 1 macro near the west end, at 193.3 mW, of which 175.1 mW in the SRAMs (sign-off
+run at a2455bc).
 
 Scan
 ====
@@ -289,33 +297,42 @@ The SDCs name the port budgets against the clock pin of the register nearest the
 A chip-level timing run with the models times the paths between the block's port registers and the chip,
 while a flat run with the netlist and SPEF also covers the paths inside the block.
 
+The models give each port's setup and hold against the edge at the block's clock pin, so they include the
+block's own insertion delay, which they also carry as clock tree path arcs. At SS the largest hold
+requirement is 376.3 ps on the shaper inputs and 109.9 ps on ``s_axis_*``, because data from the chip
+must not change until the clock has reached the registers inside. The two revisions' models are equal to
+within 0.1 ps, since the ECO changed no cell on a port path.
+
 .. list-table:: Views made
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 14 16 70
 
    * - Revision
      - Commit
      - Database
    * - base
-     - not yet made
-     - the base is not yet routed clean
+     - a3d2f41
+     - final database of the sixth pass, signed off at a2455bc (``make views-base``)
    * - ECO
-     - not yet made
-     - the ECO rounds have not run
+     - d976d65
+     - final database of ECO round 3, finished by ``make eco-finish`` (``make views-eco``)
+
+The two LEF abstracts are identical. The views are built into ``build/`` and are not kept in the
+repository.
 
 Open items
 ==========
 
-* Neither revision is signed off, and no view has been built from either final database.
-* The ECO's sign-off configuration bounds the cells added and moved to 4,735, 5% of the 94,702 placed
-  cells of the first full pass. ``make eco-limit`` writes the bound again from the base's final sign-off
-  report, and ``make signoff-eco`` fails while it is stale.
-* The ECO's frozen check holds the logic, ports, pins, outline, clock tree and the grid layers above M7. The
-  macros and the grid on M1 to M7 are not judged by it, since the ECO may move cells and reroute nets on
-  those layers.
+* The release run, ``make signoff`` for both revisions from a clean checkout with an empty build folder
+  at one commit, has not yet run to its end. The sign-off results above come from the build folder in
+  which each stage was run in turn.
+* The densest 10 x 10 um window of the final database holds 65.0% cell area, at the point table, over
+  the project's own limit of 65%, in both revisions (62.7% after the clock tree, where the
+  specification sets the target).
+* The mean core clock insertion at SS is 490.4 ps against the specification's target of about 400 ps.
+* The ECO's change bound is 4,390 cells, 5% of the 87,808 placed cells in the base's sign-off report.
+  The ECO added and moved none.
 * The ECO keeps the base's 28.6 ps setup uncertainty, which the locked limits require, rather than 3% of
   909 ps (27.3 ps).
-* SLVT must stay at most 25% of the cells after the ECO. The sign-off command does not measure it, and
-  ``make routed-check`` reports it for the base only.
-* The pin spans above come from the fourth pass's placement. That pass has not been routed, so no LEF
-  abstract of it exists yet.
+* The ECO's frozen check holds the logic, ports, pins, outline, clock tree and the grid layers above M7.
+  The macros and the grid on M1 to M7 are not judged by it.

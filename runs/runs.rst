@@ -51,7 +51,10 @@ Sixth pass                 detailed route, end   n/a     n/a     n/a    n/a     
 Sixth pass                 routed, before ECO    +41.1   0       +3.8   n/a       0       n/a
 Sixth pass                 routed, after ECO     +40.1   0       +6.5   n/a       0       n/a
 Sixth pass                 sign-off, PASS        +40.1   0       +6.5   n/a       0       12,775 um2
-=========================  ====================  ======  ======  =====  ========  ======  ==========
+ECO base at 0.909 ns       routed, round 0       -2.9    -10.4   +6.5   n/a       0       n/a
+ECO round 1, first try     routed, 169 open nets +6.7    0       +1.7   n/a       0       n/a
+ECO rounds 1 to 3          routed, round 3       +5.8    0       +6.5   n/a       0       n/a
+ECO_SIGNOFF_ROW=========================  ====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
 branch, routing from an empty build", "Third pass: lower placement density, upper layers for global
@@ -66,7 +69,8 @@ reset simulation of the netlist" (which fails, with its cause), "Scan shift thro
 of 6:1, trial on the third pass's RTL", "Fourth pass: the frozen RTL of 8c97475 on the 6:1 outline", "Scan stitch by clock gate and clock
 layers, trial on the fourth pass", "Point table clock gates after the tree, trial on the fifth pass's
 placement", "Fifth pass: the scan stitch by clock gate and the clock layer range", "Sixth pass: the point table gate
-spread and timing repair around global routing" and "Repair after routing and ECO rounds, trial on a stock
+spread and timing repair around global routing", "Timing ECO to 1.10 GHz on the signed-off base"
+and "Repair after routing and ECO rounds, trial on a stock
 block", which has no row here because it ran on another design. Pass 1 of the
 first placement had an open VSS rail, found after the run. The first two placements ran at 120 lanes.
 

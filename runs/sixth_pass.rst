@@ -267,7 +267,7 @@ A first try of the round had no hold guard. The second, with the guard that undo
 takes the worst hold slack at the cell's pins under the 4 ps margin, made the same 62 swaps and
 undid none. A session that loads the round's inputs and makes that one swap shows why: there the
 path times at +47.4 ps of hold after the swap, with 87.2 ps from clock to QN, against 52.0 ps at
-the extraction of the round's database. The round's session reads the base's extraction after the
-resizer's placement estimate, and on this net its timing does not match the extraction of the same
-wires; the cause is not yet established. The round's database is not taken further, and no ECO
-database has been finished or signed off.
+the extraction of the round's database. The cause was found later: the global router's incremental
+mode had taken the wires off the 169 nets at the swapped cells' pins, so the round's database was
+open on those nets and their extraction had no wire. "Timing ECO to 1.10 GHz on the signed-off base"
+records the diagnosis, the fix and the rounds that followed.
