@@ -91,6 +91,16 @@ def read_record(path):
     return dict(item.split("=", 1) for item in text)
 
 
+AIMS = {
+    "0": "the signed-off base, timed at 0.909 ns as the reference for every count",
+    "1": "threshold voltage swaps to SLVT on the worst path to each endpoint short of the setup margin, "
+         "undone where a swap takes hold under its margin",
+    "2": "sizing and buffering of the long nets on the paths that round 1 leaves short",
+    "3": "SLVT swaps and sizing or buffering of the last two stages on the paths still short, those into "
+         "clock gate enables and SRAM inputs first",
+}
+
+
 def table(args):
     rows = [read_record(path) for path in args.records]
     headings = ["Round", "Resized", "Swapped", "Added", "Moved", "Added or moved (%)",
@@ -114,6 +124,9 @@ def table(args):
     for row in cells[1:]:
         lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
     lines.append(rule)
+    lines += ["", "What each round aims at:", ""]
+    for row in rows:
+        lines.append(f"* Round {row['round']}: {AIMS.get(row['round'], 'no aim recorded')}.")
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     return 0
 
