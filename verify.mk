@@ -96,24 +96,31 @@ routed-check:
 routed-check-eco:
 	$(call routed_check,eco,constraints/llucmajor_fec_eco_func.sdc,$(ECO_ROUTED_REPORTS))
 
-# Sign-off of both revisions: the command at every corner in both modes on the base, then the
-# project's own checks on its final database, then the ECO rounds, the command on the ECO database
-# and the own checks again on it. Every step runs, and the summary counts the failures. The
-# command's figures go to runs/signoff.csv (--record), which is committed after a deciding run.
-SIGNOFF_STEPS := 10
+# Sign-off of both revisions. The command's run on the base goes alongside the base's own checks
+# and the ECO rounds, which read its final database only, and its run on the ECO database goes
+# alongside the ECO's own checks, once the base's report has given the ECO's change bound. Each
+# command run's output is printed when it ends. Every step runs, and the summary counts the
+# failures. The command's figures go to runs/signoff.csv (--record), which is committed after a
+# deciding run.
+SIGNOFF_STEPS := 11
 
 signoff: finish
-	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full || failed=$$((failed + 1)); \
+	@failed=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory routed-check || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESULTS)/6_final.odb || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory fourstate FOURSTATE_ODB=$(RESULTS)/6_final.odb FOURSTATE_OUT=build/fourstate_final || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory density DENSITY_DB=$(RESULTS)/6_final.odb || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-eco || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory eco-finish || failed=$$((failed + 1)); \
+	wait $$base || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_OUT)/full.log; \
+	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory routed-check-eco || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_RESULTS)/6_final.odb || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory fourstate FOURSTATE_ODB=$(ECO_RESULTS)/6_final.odb FOURSTATE_OUT=build/fourstate_eco || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory density DENSITY_DB=$(ECO_RESULTS)/6_final.odb DENSITY_REPORTS=$(ECO_REPORTS) || failed=$$((failed + 1)); \
+	wait $$eco || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_OUT)/eco.log; \
 	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; \
 	test $$failed -eq 0
 
