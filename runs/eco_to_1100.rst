@@ -105,6 +105,20 @@ margin, so round 1 did not take it, and it ends at +5.8 ps after the swaps on th
 8 chains and the four-state reset simulation pass, and the density check fails on the same window as
 the base's, 65.0% at the point table.
 
+``make signoff`` for both revisions at e13ecbd
+-----------------------------------------------
+
+``make signoff`` ran at e13ecbd in the same build folder, where every base stage was up to date and
+the ECO rounds ran again because their record script had changed. Both command runs passed, and
+every own check passed but the two density checks::
+
+    SIGNOFF PASS llucmajor_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS llucmajor_fec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: 2 of 11 steps failed
+
+The rounds repeated their figures exactly (round 1: 62 swaps, +5.8 ps at SS, hold +6.5 ps at FF), and
+the density check gave 65.0% at x 421 to 431 um, y 56 to 66 um on both final databases.
+
 Not run: ``make signoff`` from a clean checkout. A clean-checkout run was started at d976d65 and
 stopped in detailed routing once the first ECO sign-off had shown that the configuration of that
 commit fails power, since the run could not have passed.
