@@ -156,7 +156,12 @@ $(ORFS) run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_$(1)_shift C
 cp $(2)/6_final.gds $(VIEWS)/$(1)/llucmajor_fec.gds
 endef
 
-.PHONY: views-base views-eco eco-limit signoff-eco early-eco
+.PHONY: views-base views-eco eco-limit signoff-eco early-eco pin-table
+
+# the pin table of the integration notes, from the base's LEF abstract (make views-base first)
+pin-table:
+	python3 flow/pin_table.py $(VIEWS)/base/llucmajor_fec.lef --out doc/pins.rst \
+		--source "base, final database of the sixth pass"
 
 views: views-base views-eco
 

@@ -212,23 +212,12 @@ abstract (``make views-base`` on the final database of the sixth pass, die 501.9
 counts from the south edge. The ECO keeps every pin, and its sign-off holds the pins and their order to
 the base's final database, so the two revisions have the same pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 52 10 28
+In short, the west edge holds ``ingress_clk`` (y 66.444), ``ingress_rst_n`` (y 32.556), ``s_axis_*``,
+``m_axis_reply_*``, ``scan_en``, ``scan_in`` and ``scan_out``, 141 pins from y 18.924 to 67.500 um. The east
+edge holds ``core_clk`` (y 18.924), ``core_rst_n`` (y 35.340) and ``shaper_*``, 30 pins from y 18.924 to
+59.628 um. Each port is listed below.
 
-   * - Edge
-     - Pins
-     - Count
-     - Span (y, um)
-   * - west
-     - ``ingress_clk`` (y 66.444), ``ingress_rst_n`` (y 32.556), ``s_axis_*``, ``m_axis_reply_*``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - 141
-     - 18.924 to 67.500
-   * - east
-     - ``core_clk`` (y 18.924), ``core_rst_n`` (y 35.340), ``shaper_*``
-     - 30
-     - 18.924 to 59.628
+.. include:: pins.rst
 
 The ingress side of the block therefore faces the scheduler and the shaper side faces the shaper, and no
 signal of the block crosses a neighbouring channel.

@@ -127,6 +127,7 @@ command, which is the project's sign-off.
 | `make eco-record` | collects the rounds' record lines into `runs/eco_rounds.rst` |
 | `make signoff` | both revisions: the flow to GDS, `signoff run` of the base in both modes at every corner and the project's own checks on its final database, then the ECO rounds, `make signoff-eco` and the own checks on the ECO database; ends with a count of failed steps |
 | `make views` | the hand-off views of both revisions (`make views-base`, `make views-eco`), in `build/views/` |
+| `make pin-table` | writes the pin table of the integration notes (`doc/pins.rst`) from the base's LEF abstract |
 | `make signoff-eco` | `signoff run` of the 1.10 GHz revision, after checking its bound on added and moved cells (`make eco-limit` writes it) |
 | `make routed-image` | draws the signal layers of the final GDS to `doc/images/routed.png` |
 | `make routed-check`, `make routed-check-eco` | the floorplan check again on the base's or the ECO's final database, with skew and insertion delay at the port registers, the threshold voltage mix and the buffers at SRAM inputs |
