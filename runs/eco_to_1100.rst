@@ -119,6 +119,12 @@ every own check passed but the two density checks::
 The rounds repeated their figures exactly (round 1: 62 swaps, +5.8 ps at SS, hold +6.5 ps at FF), and
 the density check gave 65.0% at x 421 to 431 um, y 56 to 66 um on both final databases.
 
+``signoff run --release`` then ran on each configuration in the same build folder, with the flow
+inputs of e13ecbd::
+
+    SIGNOFF PASS llucmajor_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS llucmajor_fec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run: ``make signoff`` from a clean checkout. A clean-checkout run was started at d976d65 and
 stopped in detailed routing once the first ECO sign-off had shown that the configuration of that
 commit fails power, since the run could not have passed.

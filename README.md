@@ -32,7 +32,8 @@ voltage swaps and no cell added or moved. Rounds 2 and 3 found nothing left to f
 
 `make signoff` at commit e13ecbd, in the build folder where the base stages were up to date and the ECO
 rounds ran again, gave SIGNOFF PASS for both revisions, with 2 of its 11 steps failed: the two density
-checks (`runs/eco_to_1100.rst`).
+checks (`runs/eco_to_1100.rst`). `signoff run --release` on each configuration in that build folder
+gave SIGNOFF PASS for both.
 
 Not yet done: the release run, `make signoff` for both revisions from a clean checkout with an empty
 build folder at one commit, and the `v1.0` tag. Each figure below comes from the build folder in which
