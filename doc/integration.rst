@@ -7,8 +7,8 @@ packet scheduler and its pulse shaper. It is a strip about 6 times as wide as it
 and south edges abut the neighbouring channels. The ports, packets and registers are specified in the
 interface specification, and the design in the specification.
 
-The block is handed over in two revisions of one netlist. The base revision is signed off at 1.05 GHz. The
-ECO revision is made from the base's routed database by rounds of timing ECO and is signed off at 1.10 GHz.
+The block is handed over in two revisions of one netlist. The base revision is built for 1.05 GHz. The
+ECO revision is made from the base's routed database by rounds of timing ECO for 1.10 GHz.
 The ECO changes only cell sizes, threshold voltages and buffers, so both revisions have the same logic,
 ports, pins, outline, macros, power grid and clock tree, and the same integration notes apply to both
 except where a value is given for each.
@@ -35,9 +35,9 @@ Both revisions share the scan shift SDC, ``constraints/llucmajor_fec_shift.sdc``
 Status
 ======
 
-The base revision is signed off at 1.05 GHz: the sign-off command gave SIGNOFF PASS in both modes at SS,
+The base revision passes sign-off at 1.05 GHz: the sign-off command gave SIGNOFF PASS in both modes at SS,
 TT and FF on the final database of the sixth pass, at commit a2455bc (README, Status; ``runs/signoff.csv``).
-The ECO revision is signed off at 1.10 GHz: SIGNOFF PASS on the final database of ECO round 3, made
+The ECO revision passes sign-off at 1.10 GHz: SIGNOFF PASS on the final database of ECO round 3, made
 from the base's final database by threshold voltage swaps alone (62 cells to SLVT, none added or moved),
 with setup +5.8 ps at SS and hold +6.5 ps at FF at 909 ps (``runs/eco_to_1100.rst``).
 That sign-off ran at commit ee11826.
@@ -301,7 +301,7 @@ within 0.1 ps, since the ECO changed no cell on a port path.
      - Database
    * - base
      - a3d2f41
-     - final database of the sixth pass, signed off at a2455bc (``make views-base``)
+     - final database of the sixth pass, SIGNOFF PASS at a2455bc (``make views-base``)
    * - ECO
      - d976d65
      - final database of ECO round 3, finished by ``make eco-finish`` (``make views-eco``)

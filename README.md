@@ -5,21 +5,21 @@ hub modulator. It takes eight user streams and in-band configuration packets on 
 builds BBFRAMEs, encodes them with BCH and the 64,800-bit LDPC codes, interleaves, maps and frames them
 into PLFRAMEs and superframes, and hands 12-bit I and Q symbols to the pulse shaper at one symbol every
 two core cycles. It is one flat block, `llucmajor_fec`, in ASAP7 with 21 SRAM macros, in two revisions:
-the base signed off at 1.05 GHz, and a 1.10 GHz revision made from the base's routed database by timing
+the base for 1.05 GHz, and a 1.10 GHz revision made from the base's routed database by timing
 ECO.
 
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
 The picture shows the signal layers M2 (blue) to M7 (black) of the base's final GDS (502.0 x 86.4 um),
-drawn by `make routed-image` from the database signed off at a2455bc: stream queue macros at the west
+drawn by `make routed-image` from the database that passed sign-off at a2455bc: stream queue macros at the west
 end, the LDPC table, parity and frame buffer macros along the north and south edges, the standard cells
 in the channel between them, and the east region with the mapper, point table and PL framer. The ECO
 revision has the same layout, since it only swapped 62 cells to a faster threshold voltage.
 
 ## Status
 
-Both revisions are **signed off**, each by a separate run of the sign-off command (1.6d), in both modes
-at SS, TT and FF, with `signoff/pending` empty:
+Both revisions have **SIGNOFF PASS** from the sign-off command (1.6d), each in a run of its own, in both
+modes at SS, TT and FF, with `signoff/pending` empty:
 
 - base, 1.05 GHz: **SIGNOFF PASS** at commit **a2455bc** (28 checks passed), on the final database of
   the sixth pass (`runs/sixth_pass.rst`);
@@ -35,7 +35,9 @@ rounds ran again, gave SIGNOFF PASS for both revisions, with 2 of its 11 steps f
 checks (`runs/eco_to_1100.rst`). `signoff run --release` on each configuration in that build folder
 gave SIGNOFF PASS for both.
 
-Not yet done: the release run, `make signoff` for both revisions from a clean checkout with an empty
+The design is not yet signed off as a whole, since that needs one `make signoff` from a clean checkout
+in which the sign-off command passes for both revisions and the project's own checks pass too, and the
+density check fails on both final databases by one window. Not yet done: the release run, `make signoff` for both revisions from a clean checkout with an empty
 build folder at one commit, and the `v1.0` tag. Each figure below comes from the build folder in which
 the stages ran in turn, at the commits named.
 
@@ -86,9 +88,9 @@ Closed:
   chains stitched by clock gate, the point table's clock gates spread after the tree, timing repair
   before and after global routing, detailed routing to no violation and the repair after routing
   (`make eco`), which routes the whole block again from its guides.
-- **Base at 1.05 GHz: SIGNOFF PASS** at a2455bc, with scan shift through all 8 chains, the four-state reset
+- **Base at 1.05 GHz: SIGNOFF PASS** from the command at a2455bc, with scan shift through all 8 chains, the four-state reset
   simulation and the routed floorplan check passing on its final database.
-- **ECO to 1.10 GHz: SIGNOFF PASS** at ee11826. Round 1 swapped 62 cells to SLVT and took setup at SS from
+- **ECO to 1.10 GHz: SIGNOFF PASS** from the command at ee11826. Round 1 swapped 62 cells to SLVT and took setup at SS from
   -2.9 ps to +5.8 ps with hold unchanged; rounds 2 and 3 changed nothing. Each round fails when a net of
   two or more pins is left without a wire (`flow/eco_wires.tcl`), which caught the open nets of the
   round's first try. Scan shift, the four-state simulation and the routed floorplan check pass on the ECO
