@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/llucmajor_fec.toml
 SIGNOFF_OUT := build/signoff
 PLACED_ODB := $(RESULTS)/3_place.odb
 
-.PHONY: model cases bench countstop mutants coverage early fourstate scan-shift routed-check routed-check-eco density signoff ci views routed-image
+.PHONY: model cases bench countstop mutants coverage early fourstate scan-shift routed-check routed-check-eco clock-branches density signoff ci views routed-image
 
 model:
 	python3 model/selftest.py
@@ -95,6 +95,13 @@ routed-check:
 
 routed-check-eco:
 	$(call routed_check,eco,constraints/llucmajor_fec_eco_func.sdc,$(ECO_ROUTED_REPORTS))
+
+# where the core clock's insertion goes on the base's final database, at the slow corner alone
+# (a report for the clock tree's design, not a check; make finish first)
+clock-branches:
+	mkdir -p $(ROUTED_REPORTS)
+	$(ORFS) FLOW_VARIANT=base FUNC_SDC=constraints/llucmajor_fec_func.sdc CORNERS=slow run \
+		RUN_SCRIPT=flow/report_clock_branches.tcl RUN_LOG_NAME_STEM=6_clock_branches REPORTS_DIR=$(abspath $(ROUTED_REPORTS))
 
 # Sign-off of both revisions. The command's run on the base goes alongside the base's own checks
 # and the ECO rounds, which read its final database only, and its run on the ECO database goes

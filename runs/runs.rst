@@ -54,7 +54,8 @@ Sixth pass                 sign-off, PASS        +40.1   0       +6.5   n/a     
 ECO base at 0.909 ns       routed, round 0       -2.9    -10.4   +6.5   n/a       0       n/a
 ECO round 1, first try     routed, 169 open nets +6.7    0       +1.7   n/a       0       n/a
 ECO rounds 1 to 3          routed, round 3       +5.8    0       +6.5   n/a       0       n/a
-ECO_SIGNOFF_ROW=========================  ====================  ======  ======  =====  ========  ======  ==========
+ECO revision at 0.909 ns   sign-off, PASS        +5.8    0       +6.5   n/a       0       n/a
+=========================  ====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
 branch, routing from an empty build", "Third pass: lower placement density, upper layers for global
@@ -73,6 +74,9 @@ spread and timing repair around global routing", "Timing ECO to 1.10 GHz on the 
 and "Repair after routing and ECO rounds, trial on a stock
 block", which has no row here because it ran on another design. Pass 1 of the
 first placement had an open VSS rail, found after the run. The first two placements ran at 120 lanes.
+
+"Where the core clock's insertion goes, sixth pass" reads the base's routed tree branch by branch. It
+has no row in the table, because no flow stage was run for it.
 
 "One-bank point table" records the synthesis of the mapper alone before and after the point table was
 restructured, and the bench on the new RTL. It has no row in the table, because no flow stage was run.
