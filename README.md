@@ -105,7 +105,9 @@ Open:
   configuration could not pass power.
 - Density on the final databases: 65.0% in one window at the point table, over the check's 65% (62.7%
   after the clock tree, where the specification sets the target), in both revisions.
-- Clock insertion of 490.4 ps mean at SS against about 400 ps.
+- Clock insertion of 490.4 ps mean at SS against about 400 ps. `make clock-branches` shows that the
+  gated branches at both ends of the strip set it, about 500 ps each before balancing
+  (`runs/clock_branches.rst`). Bringing it down needs a new base pass, which was not started.
 - Four mutants survive at 8c97475 (`runs/bench_mutants_coverage.rst`). Three were shown equivalent by
   reading the RTL and the mutated netlist, not by a proof (`mode_adapter` empty-cycle bit 9,
   `framer_sf_header` bound, a column reader's skip bit 5). The `ldpc_encoder` `counting` mutant adds a
@@ -135,6 +137,7 @@ command, which is the project's sign-off.
 | `make routed-image` | draws the signal layers of the final GDS to `doc/images/routed.png` |
 | `make routed-check`, `make routed-check-eco` | the floorplan check again on the base's or the ECO's final database, with skew and insertion delay at the port registers, the threshold voltage mix and the buffers at SRAM inputs |
 | `make check` | holds the placed design to the floorplan and scan targets |
+| `make clock-branches` | the core clock's arrival at each spine buffer and the registers' arrival below each tap and gate driver on the base's final database at SS, with the densest window's cells by kind (a report, not a check) |
 | `make density` | cell area in every 10 x 10 um window of the clock tree database (`DENSITY_DB=` another, `DENSITY_REPORTS=` its report folder), with the densest windows listed; fails over 65% |
 | `make countstop` | the R13 counter test, whose bench writes two counters in the RTL, built with Verilator apart from the sign-off bench |
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist (`SCAN_DB=` another database) |
