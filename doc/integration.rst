@@ -276,8 +276,9 @@ the functional SDC without its driving cells, since the chip gives its own drive
      - ``llucmajor_fec.v``
      - final Verilog netlist, with scan chains and clock gates, without physical-only cells
    * - SPEF
-     - ``llucmajor_fec_SS.spef``, ``llucmajor_fec_FF.spef``
-     - extracted parasitics of each corner, which are equal because ASAP7 has one set of extraction rules
+     - ``llucmajor_fec_SS.spef``, ``llucmajor_fec_TT.spef``, ``llucmajor_fec_FF.spef``
+     - extracted parasitics of each sign-off corner, which are equal because ASAP7 has one set of
+       extraction rules (the TT file is a copy of the SS one)
    * - SDC
      - ``llucmajor_fec_func.sdc``, ``llucmajor_fec_shift.sdc``
      - constraints of each mode, written out whole at SS with the clock tree built

@@ -14,6 +14,11 @@ file mkdir $::env(VIEW_DIR)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef ${stem}_$label.spef
+# Sign-off times TT as well. With one set of rules its parasitics are those of SS, so the slow
+# session writes the TT file as a copy.
+if {$corner eq "slow"} {
+  file copy -force ${stem}_$label.spef ${stem}_TT.spef
+}
 
 # The model is written from the functional SDC without its set_driving_cell lines, since
 # write_timing_model counts the clock port's driver into every arc and the chip gives its own
