@@ -42,6 +42,11 @@ from the base's final database by threshold voltage swaps alone (62 cells to SLV
 with setup +5.8 ps at SS and hold +6.5 ps at FF at 909 ps (``runs/eco_to_1100.rst``).
 That sign-off ran at commit ee11826.
 
+Release 1.0 (tag ``v1.0``) repeated both from a clean checkout of f8819ce with an empty build folder:
+``make signoff`` gave SIGNOFF PASS for both revisions with the same figures, and ``signoff run --release``
+gave SIGNOFF PASS on both configurations (``runs/release.rst``). Of the project's own checks, only the
+density check fails there, by one window, on both final databases.
+
 Every figure of a run, such as slack, area, utilization, power and IR drop, comes from the runs table in
 ``runs/`` and holds only for the run that it names. The SRAM views are typical only, so timing and power
 figures that involve the macros are estimates. The rules that the design review leaves to the host and to
@@ -301,11 +306,13 @@ within 0.1 ps, since the ECO changed no cell on a port path.
      - Commit
      - Database
    * - base
-     - a3d2f41
-     - final database of the sixth pass, SIGNOFF PASS at a2455bc (``make views-base``)
+     - cfaf3f0
+     - final database of the sixth pass from the release run (clean checkout of f8819ce), SIGNOFF PASS
+       there and at a2455bc (``make views-base``)
    * - ECO
-     - d976d65
-     - final database of ECO round 3, finished by ``make eco-finish`` (``make views-eco``)
+     - cfaf3f0
+     - final database of ECO round 3 from the release run, finished by ``make eco-finish``, SIGNOFF PASS
+       there and at ee11826 (``make views-eco``)
 
 The two LEF abstracts are identical. The views are built into ``build/`` and are not kept in the
 repository.
@@ -313,13 +320,11 @@ repository.
 Open items
 ==========
 
-* The release run, ``make signoff`` for both revisions from a clean checkout with an empty build folder
-  at one commit, has not yet run to its end. The sign-off results above come from the build folder in
-  which each stage was run in turn.
 * The densest 10 x 10 um window of the final database holds 65.0% cell area, at the point table, over
   the project's own limit of 65%, in both revisions (62.7% after the clock tree, where the
   specification sets the target).
 * The mean core clock insertion at SS is 490.4 ps against the specification's target of about 400 ps.
+  The gated branches at both ends of the strip set it (``runs/clock_branches.rst``).
 * The ECO's change bound is 4,390 cells, 5% of the 87,808 placed cells in the base's sign-off report.
   The ECO added and moved none.
 * The ECO keeps the base's 28.6 ps setup uncertainty, which the locked limits require, rather than 3% of

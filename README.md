@@ -30,16 +30,19 @@ The RTL is frozen at commit **8c97475**. The ECO reached 1.10 GHz in its first r
 voltage swaps and no cell added or moved. Rounds 2 and 3 found nothing left to fix
 (`runs/eco_rounds.rst`).
 
-`make signoff` at commit e13ecbd, in the build folder where the base stages were up to date and the ECO
-rounds ran again, gave SIGNOFF PASS for both revisions, with 2 of its 11 steps failed: the two density
-checks (`runs/eco_to_1100.rst`). `signoff run --release` on each configuration in that build folder
-gave SIGNOFF PASS for both.
+**Release 1.0** (tag `v1.0`): `make signoff` for both revisions from a clean clone of **f8819ce**, with an
+empty build folder, ran to its end in one piece (3 h 55 min). It gave SIGNOFF PASS for both
+revisions, with 2 of its 11 steps failed: the two density checks, a listed miss. Every figure in the
+table below that comes from those runs was compared with the release run's reports, and none differed.
+`signoff run --release` on each configuration in the release build folder also gave SIGNOFF PASS:
+29 checks for the base, 30 for the ECO. The views of both revisions were built from the release
+databases. The commits after f8819ce up to the tag change no stage input: a report script, the views'
+TT SPEF, documents and records (`runs/release.rst`).
 
-The design is not yet signed off as a whole, since that needs one `make signoff` from a clean checkout
-in which the sign-off command passes for both revisions and the project's own checks pass too, and the
-density check fails on both final databases by one window. Not yet done: the release run, `make signoff` for both revisions from a clean checkout with an empty
-build folder at one commit, and the `v1.0` tag. Each figure below comes from the build folder in which
-the stages ran in turn, at the commits named.
+Both revisions are signed off by the command. Not every own check passes, though. The density check
+fails on both final databases by one window, and the clock insertion is over its target. Both stay
+open in the list below. Each figure below names the commits of its runs, and the release run
+repeated every one of them.
 
 | Target | Specification | Base, 1.05 GHz | ECO, 1.10 GHz |
 |---|---|---|---|
@@ -70,7 +73,7 @@ command's (base at a2455bc, ECO at ee11826, figures in `runs/signoff.csv`); util
 insertion and port skew are `make routed-check` and `make routed-check-eco`; the density is
 `make density` on each final database; the SRAM taps are the clock tree stage's own check. The base's
 own-check figures come from the first `make signoff` run of the sixth pass, the ECO's from the runs
-recorded in `runs/eco_to_1100.rst`. The SRAM views are typical only, so timing and power figures through
+recorded in `runs/eco_to_1100.rst`. The release run at f8819ce gave each of them again. The SRAM views are typical only, so timing and power figures through
 them are estimates. Every run that decided something is in `runs/`, whose table lists them.
 
 ## What is closed and what is open
@@ -96,13 +99,13 @@ Closed:
   round's first try. Scan shift, the four-state simulation and the routed floorplan check pass on the ECO
   database too.
 - Hand-off views of both revisions (`make views`): GDS, LEF abstract, Liberty models at SS and FF,
-  netlist, SPEF and the SDC of each mode (base views at a3d2f41, ECO views at d976d65).
+  netlist, SPEF at SS, TT and FF, and the SDC of each mode, built from the release run's databases at
+  cfaf3f0.
+- Release 1.0: `make signoff` from a clean checkout of f8819ce, SIGNOFF PASS for both revisions, the
+  README compared with its output, `signoff run --release` PASS on both configurations
+  (`runs/release.rst`), tag `v1.0`.
 
 Open:
-- The release: `make signoff` for both revisions from a clean checkout with an empty build folder at one
-  commit, its comparison with this README, `signoff run --release` on each configuration and the `v1.0`
-  tag. A clean-checkout run at d976d65 was stopped in detailed routing, since that commit's ECO
-  configuration could not pass power.
 - Density on the final databases: 65.0% in one window at the point table, over the check's 65% (62.7%
   after the clock tree, where the specification sets the target), in both revisions.
 - Clock insertion of 490.4 ps mean at SS against about 400 ps. `make clock-branches` shows that the
