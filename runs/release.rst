@@ -67,7 +67,15 @@ Views
 
 After the runs, the clone was moved forward to cfaf3f0. The commits after f8819ce change no stage
 input, so every stage stayed up to date. ``make views`` then built the views of both revisions from
-the release databases. Since cfaf3f0 the views add a TT SPEF, a copy of the SS one.
+the release databases, from 09:05 to 09:15 UTC. Since cfaf3f0 the views add a TT SPEF, a copy of the
+SS one. Compared with the views that the working build folder had made at a3d2f41 (base) and d976d65
+(ECO):
+
+* the LEF abstracts, netlists, SS and FF Liberty models and functional SDCs are byte for byte equal;
+* the SPEF files are equal but for their date line;
+* the GDS files are equal once the date records of the library and of each structure are blanked,
+  which a short comparison outside the repository did;
+* the base's and the ECO's LEF abstracts are again identical.
 
 What the release does not close
 -------------------------------
