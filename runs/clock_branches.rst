@@ -1,5 +1,5 @@
 Where the core clock's insertion goes, sixth pass
-================================================
+=================================================
 
 The mean core clock insertion on the base's final database is 490.4 ps at SS, against the
 specification's target of about 400 ps (a listed miss). This record reads the routed tree branch by

@@ -27,13 +27,13 @@ The SRAM clock pins are taken off the net before the tree is built and joined to
 of the register tree afterwards, aimed 40 ps ahead of the registers' mean arrival (design review
 R8). Three ways of joining were tried.
 
-=================================================  ==================================================
-Joining                                            Result
-=================================================  ==================================================
-SRAM pin on the nearest buffer output, by arrival  up to 237 ps late: far taps bring long, loaded wires
-SRAM pin on a buffer input net, nearest 12 taps    up to 126 ps late, and the correction rounds diverge
+==================================================  ==================================================
+Joining                                             Result
+==================================================  ==================================================
+SRAM pin on the nearest buffer output, by arrival   up to 237 ps late: far taps bring long, loaded wires
+SRAM pin on a buffer input net, nearest 12 taps     up to 126 ps late, and the correction rounds diverge
 Own BUFx12 beside each SRAM, tap on a buffer input  leads from -34 to +70 ps (15 of 21 ahead of the mean)
-=================================================  ==================================================
+==================================================  ==================================================
 
 The free tree hardly reaches the west end of the strip, where the stream queues' registers are
 all behind clock gates, so queues 0 to 2 find no early tap nearby and come out 4 to 15 ps after
@@ -60,14 +60,14 @@ its log (``4_1_cts``, 16.5 minutes on 8 threads)::
     worst slack max -0.87
     worst slack min -29.74
 
-=====================================  ============================  ============================
-Figure                                 Dry run (9d1f34e)             Frozen RTL (70611c5)
-=====================================  ============================  ============================
+=====================================  =============================  ============================
+Figure                                 Dry run (9d1f34e)              Frozen RTL (70611c5)
+=====================================  =============================  ============================
 SRAM clock lead on the registers       -34 to +70 ps, 15 of 21 ahead  -8.7 to +51.3 ps, 19 of 21 ahead
-Setup after repair (SS, placement RC)  +0.4 ps                       -0.9 ps
-Hold after repair (FF, placement RC)   +7.1 ps                       -29.7 ps
-Hold buffers                           9,346                         16,160
-=====================================  ============================  ============================
+Setup after repair (SS, placement RC)  +0.4 ps                        -0.9 ps
+Hold after repair (FF, placement RC)   +7.1 ps                        -29.7 ps
+Hold buffers                           9,346                          16,160
+=====================================  =============================  ============================
 
 Hold repair stopped with RSZ-0064 on the scan input of a queue read pointer, where each buffer it
 added gained nothing, after it had spent most of its buffers there without moving the total.

@@ -10,12 +10,12 @@ Synthesis
 The first synthesis decides LANES by the cell count nearest 50,000. Both values were synthesized
 from the same RTL, with the flow's settings and LANES given as a top-level parameter.
 
-=====  ======  =====  =======================  =====================
-LANES  Cells   Flops  Standard cell area (um2)  SLVT share of cells
-=====  ======  =====  =======================  =====================
-120    82,071  16,416  10,678                   9.9%
-60     80,691  16,138  10,509                   9.6%
-=====  ======  =====  =======================  =====================
+=====  ======  ======  ========================  =====================
+LANES  Cells   Flops   Standard cell area (um2)  SLVT share of cells
+=====  ======  ======  ========================  =====================
+120    82,071  16,416  10,678                    9.9%
+60     80,691  16,138  10,509                    9.6%
+=====  ======  ======  ========================  =====================
 
 The counts include the 21 SRAMs and about 15,500 buffers and inverters. Both are far above
 the planned 50,000, and 60 lanes is the nearer one by 1,380 cells. The run below used the RTL's

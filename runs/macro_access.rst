@@ -53,14 +53,14 @@ M6 straps over the macro where the SRAM grid has its own, so no stack lands near
 Results
 -------
 
-==================================  ==============  =================  ==============
-Run                                 Pin access      Router violations  Supply
-==================================  ==============  =================  ==============
-pins off the track grid             DRT-0073        not reached        connected
-pins on tracks, original LEF        DRT-0073        not reached        connected
-widened pins, core M6 over the pins passes          152 (M5)           connected
-widened pins, SRAM grid M6 straps   passes          0                  connected
-==================================  ==============  =================  ==============
+===================================  ==============  =================  ==============
+Run                                  Pin access      Router violations  Supply
+===================================  ==============  =================  ==============
+pins off the track grid              DRT-0073        not reached        connected
+pins on tracks, original LEF         DRT-0073        not reached        connected
+widened pins, core M6 over the pins  passes          152 (M5)           connected
+widened pins, SRAM grid M6 straps    passes          0                  connected
+===================================  ==============  =================  ==============
 
 The last run routed 14,748 um of wire with 6,514 vias in 5 min 47 s. Every signal pin of the three
 macros has a wire, ``check_power_grid`` finds every shape of VDD and VSS connected, and each macro

@@ -33,7 +33,7 @@ Fourth pass                detailed route, it 0  n/a     n/a     n/a    n/a     
 Clock spine, third pass    clock tree            -0.03   -0.03   +9.6   n/a       n/a     n/a
 Clock spine, new outline   clock tree            +0.06   0       +9.8   n/a       n/a     n/a
 Frozen RTL, size by unit   synthesis             n/a     n/a     n/a    n/a       n/a     11,093 um2
-SRAM taps, fourth pass      clock tree            +1.34   0       +9.4   n/a       n/a     n/a
+SRAM taps, fourth pass     clock tree            +1.34   0       +9.4   n/a       n/a     n/a
 Fourth pass                detailed route, end   n/a     n/a     n/a    n/a       0       n/a
 Fourth pass                routed, before ECO    -12.8   -18.9   -80.9  n/a       0       n/a
 Fourth pass                ECO, stopped in DRT   +13.6   0       +10.0  n/a       n/a     n/a
@@ -52,9 +52,11 @@ Sixth pass                 routed, before ECO    +41.1   0       +3.8   n/a     
 Sixth pass                 routed, after ECO     +40.1   0       +6.5   n/a       0       n/a
 Sixth pass                 sign-off, PASS        +40.1   0       +6.5   n/a       0       12,775 um2
 ECO base at 0.909 ns       routed, round 0       -2.9    -10.4   +6.5   n/a       0       n/a
-ECO round 1, first try     routed, 169 open nets +6.7    0       +1.7   n/a       0       n/a
+ECO round 1, first try     routed, open nets     +6.7    0       +1.7   n/a       0       n/a
 ECO rounds 1 to 3          routed, round 3       +5.8    0       +6.5   n/a       0       n/a
 ECO revision at 0.909 ns   sign-off, PASS        +5.8    0       +6.5   n/a       0       n/a
+Release 1.0, base          sign-off, PASS        +40.1   0       +6.5   n/a       0       12,775 um2
+Release 1.0, ECO           sign-off, PASS        +5.8    0       +6.5   n/a       0       12,775 um2
 =========================  ====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
@@ -74,6 +76,8 @@ spread and timing repair around global routing", "Timing ECO to 1.10 GHz on the 
 and "Repair after routing and ECO rounds, trial on a stock
 block", which has no row here because it ran on another design. Pass 1 of the
 first placement had an open VSS rail, found after the run. The first two placements ran at 120 lanes.
+
+"Release 1.0 from a clean checkout" holds the release run's two rows.
 
 "Where the core clock's insertion goes, sixth pass" reads the base's routed tree branch by branch. It
 has no row in the table, because no flow stage was run for it.
