@@ -4,60 +4,60 @@ Runs
 Each run that decided something has its own record in this folder. Timing is at SS for setup and
 FF for hold, in ps. Figures before routing are estimates.
 
-=========================  ====================  ======  ======  =====  ========  ======  ==========
-Run                        Stage reached         WNS     TNS     Hold   Overflow  DRC     Cell area
-=========================  ====================  ======  ======  =====  ========  ======  ==========
-Turned SRAM access, final  detailed route        n/a     n/a     n/a    n/a       0       scratch
-First placement, pass 1    placement             +46.0   0       -13.4  n/a       n/a     11,871 um2
-First placement, pass 2    placement             +39.8   0       -12.9  n/a       n/a     11,862 um2
-LANES 60, clean checkout   placement             +38.6   0       -13.1  n/a       n/a     11,686 um2
-Frozen RTL, first pass     placement             -13.5   -66     -12.2  n/a       n/a     12,590 um2
-Frozen RTL, first pass     clock tree            -0.9    -0.9    -29.7  n/a       n/a     n/a
-Frozen RTL, first pass     global route          -60.6   -322    -39.9  0         n/a     14,643 um2
-Second pass                clock tree            -1.3    -1.5    +8.8   n/a       n/a     n/a
-Second pass                global route          n/a     n/a     n/a    0         n/a     n/a
-Third pass                 placement             -58.1   -5253   n/a    n/a       n/a     12,605 um2
-Third pass                 clock tree            +0.7    0       +9.8   n/a       n/a     n/a
-Third pass                 global route          n/a     n/a     n/a    0         n/a     n/a
-Third pass                 detailed route, it 0  n/a     n/a     n/a    n/a       35,748  n/a
-Third pass                 routed, before ECO    -122.3  -31194  -50.0  n/a       35,748  n/a
-Third pass                 sign-off, after ECO   -42.9   -194    -50.0  n/a       21,509  13,906 um2
-Outline trial, 6:1         placement             -10.3   -24     -12.7  n/a       n/a     12,703 um2
-Outline trial, 6:1         clock tree            -108.4  n/a     +9.3   n/a       n/a     n/a
-Fourth pass, first try     clock tree            +0.8    0       +9.9   n/a       n/a     n/a
-Fourth pass, second try    placement             -133.3  -256    n/a    n/a       n/a     n/a
-Fourth pass                placement             -12.7   -21     -11.9  n/a       n/a     11,941 um2
-Fourth pass                clock tree            +3.7    0       +9.7   n/a       n/a     n/a
-Fourth pass                global route          n/a     n/a     n/a    0         n/a     n/a
-Fourth pass                detailed route, it 0  n/a     n/a     n/a    n/a       27,764  n/a
-Clock spine, third pass    clock tree            -0.03   -0.03   +9.6   n/a       n/a     n/a
-Clock spine, new outline   clock tree            +0.06   0       +9.8   n/a       n/a     n/a
-Frozen RTL, size by unit   synthesis             n/a     n/a     n/a    n/a       n/a     11,093 um2
-SRAM taps, fourth pass     clock tree            +1.34   0       +9.4   n/a       n/a     n/a
-Fourth pass                detailed route, end   n/a     n/a     n/a    n/a       0       n/a
-Fourth pass                routed, before ECO    -12.8   -18.9   -80.9  n/a       0       n/a
-Fourth pass                ECO, stopped in DRT   +13.6   0       +10.0  n/a       n/a     n/a
-Stitch by gate, trial      placement             -16.0   -30     n/a    n/a       n/a     11,943 um2
-Stitch by gate, trial      clock tree            +1.46   0       +9.84  n/a       n/a     n/a
-Stitch by gate, trial      global route          n/a     n/a     n/a    0         n/a     n/a
-Gate spread trial, 1.0     clock tree            +1.6    0       +10.0  n/a       n/a     n/a
-Fifth pass                 global route          n/a     n/a     n/a    0         n/a     n/a
-Fifth pass                 detailed route, end   n/a     n/a     n/a    n/a       0       n/a
-Fifth pass                 routed, before ECO    -27.3   -195.5  -15.8  n/a       0       n/a
-Fifth pass                 sign-off, no ECO      -27.3   -195.5  -15.8  n/a       0       12,501 um2
-Sixth pass                 clock tree            +1.62   0       +9.99  n/a       n/a     n/a
-Sixth pass                 global route          +21.0   0       +10.0  0         n/a     12,773 um2
-Sixth pass                 detailed route, end   n/a     n/a     n/a    n/a       0       n/a
-Sixth pass                 routed, before ECO    +41.1   0       +3.8   n/a       0       n/a
-Sixth pass                 routed, after ECO     +40.1   0       +6.5   n/a       0       n/a
-Sixth pass                 sign-off, PASS        +40.1   0       +6.5   n/a       0       12,775 um2
-ECO base at 0.909 ns       routed, round 0       -2.9    -10.4   +6.5   n/a       0       n/a
-ECO round 1, first try     routed, open nets     +6.7    0       +1.7   n/a       0       n/a
-ECO rounds 1 to 3          routed, round 3       +5.8    0       +6.5   n/a       0       n/a
-ECO revision at 0.909 ns   sign-off, PASS        +5.8    0       +6.5   n/a       0       n/a
-Release 1.0, base          sign-off, PASS        +40.1   0       +6.5   n/a       0       12,775 um2
-Release 1.0, ECO           sign-off, PASS        +5.8    0       +6.5   n/a       0       12,775 um2
-=========================  ====================  ======  ======  =====  ========  ======  ==========
+=========================  =====================  ======  ======  =====  ========  ======  ==========
+Run                        Stage reached          WNS     TNS     Hold   Overflow  DRC     Cell area
+=========================  =====================  ======  ======  =====  ========  ======  ==========
+Turned SRAM access, final  detailed route         n/a     n/a     n/a    n/a       0       scratch
+First placement, pass 1    placement              +46.0   0       -13.4  n/a       n/a     11,871 um2
+First placement, pass 2    placement              +39.8   0       -12.9  n/a       n/a     11,862 um2
+LANES 60, clean checkout   placement              +38.6   0       -13.1  n/a       n/a     11,686 um2
+Frozen RTL, first pass     placement              -13.5   -66     -12.2  n/a       n/a     12,590 um2
+Frozen RTL, first pass     clock tree             -0.9    -0.9    -29.7  n/a       n/a     n/a
+Frozen RTL, first pass     global route           -60.6   -322    -39.9  0         n/a     14,643 um2
+Second pass                clock tree             -1.3    -1.5    +8.8   n/a       n/a     n/a
+Second pass                global route           n/a     n/a     n/a    0         n/a     n/a
+Third pass                 placement              -58.1   -5253   n/a    n/a       n/a     12,605 um2
+Third pass                 clock tree             +0.7    0       +9.8   n/a       n/a     n/a
+Third pass                 global route           n/a     n/a     n/a    0         n/a     n/a
+Third pass                 detailed route, it 0   n/a     n/a     n/a    n/a       35,748  n/a
+Third pass                 routed, before ECO     -122.3  -31194  -50.0  n/a       35,748  n/a
+Third pass                 sign-off, after ECO    -42.9   -194    -50.0  n/a       21,509  13,906 um2
+Outline trial, 6:1         placement              -10.3   -24     -12.7  n/a       n/a     12,703 um2
+Outline trial, 6:1         clock tree             -108.4  n/a     +9.3   n/a       n/a     n/a
+Fourth pass, first try     clock tree             +0.8    0       +9.9   n/a       n/a     n/a
+Fourth pass, second try    placement              -133.3  -256    n/a    n/a       n/a     n/a
+Fourth pass                placement              -12.7   -21     -11.9  n/a       n/a     11,941 um2
+Fourth pass                clock tree             +3.7    0       +9.7   n/a       n/a     n/a
+Fourth pass                global route           n/a     n/a     n/a    0         n/a     n/a
+Fourth pass                detailed route, it 0   n/a     n/a     n/a    n/a       27,764  n/a
+Clock spine, third pass    clock tree             -0.03   -0.03   +9.6   n/a       n/a     n/a
+Clock spine, new outline   clock tree             +0.06   0       +9.8   n/a       n/a     n/a
+Frozen RTL, size by unit   synthesis              n/a     n/a     n/a    n/a       n/a     11,093 um2
+SRAM taps, fourth pass     clock tree             +1.34   0       +9.4   n/a       n/a     n/a
+Fourth pass                detailed route, end    n/a     n/a     n/a    n/a       0       n/a
+Fourth pass                routed, before ECO     -12.8   -18.9   -80.9  n/a       0       n/a
+Fourth pass                ECO, stopped in DRT    +13.6   0       +10.0  n/a       n/a     n/a
+Stitch by gate, trial      placement              -16.0   -30     n/a    n/a       n/a     11,943 um2
+Stitch by gate, trial      clock tree             +1.46   0       +9.84  n/a       n/a     n/a
+Stitch by gate, trial      global route           n/a     n/a     n/a    0         n/a     n/a
+Gate spread trial, 1.0     clock tree             +1.6    0       +10.0  n/a       n/a     n/a
+Fifth pass                 global route           n/a     n/a     n/a    0         n/a     n/a
+Fifth pass                 detailed route, end    n/a     n/a     n/a    n/a       0       n/a
+Fifth pass                 routed, before ECO     -27.3   -195.5  -15.8  n/a       0       n/a
+Fifth pass                 sign-off, no ECO       -27.3   -195.5  -15.8  n/a       0       12,501 um2
+Sixth pass                 clock tree             +1.62   0       +9.99  n/a       n/a     n/a
+Sixth pass                 global route           +21.0   0       +10.0  0         n/a     12,773 um2
+Sixth pass                 detailed route, end    n/a     n/a     n/a    n/a       0       n/a
+Sixth pass                 routed, before ECO     +41.1   0       +3.8   n/a       0       n/a
+Sixth pass                 routed, after ECO      +40.1   0       +6.5   n/a       0       n/a
+Sixth pass                 sign-off, PASS         +40.1   0       +6.5   n/a       0       12,775 um2
+ECO base at 0.909 ns       routed, round 0        -2.9    -10.4   +6.5   n/a       0       n/a
+ECO round 1, first try     routed, 169 open nets  +6.7    0       +1.7   n/a       0       n/a
+ECO rounds 1 to 3          routed, round 3        +5.8    0       +6.5   n/a       0       n/a
+ECO revision at 0.909 ns   sign-off, PASS         +5.8    0       +6.5   n/a       0       n/a
+Release 1.0, base          sign-off, PASS         +40.1   0       +6.5   n/a       0       12,775 um2
+Release 1.0, ECO           sign-off, PASS         +5.8    0       +6.5   n/a       0       12,775 um2
+=========================  =====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
 branch, routing from an empty build", "Third pass: lower placement density, upper layers for global
