@@ -89,7 +89,7 @@ QUEUE_FULL = 1000
 # core cycles per ingress cycle at the planned clocks
 INGRESS_TO_CORE = 2.0 / 0.952
 
-# empty core cycles after which a frame ends while another stream has a committed word
+# empty core cycles after which a frame ends while another stream has committed bytes
 EARLY_END_CYCLES = 4096
 
 # ingress beats that surely arrive while the previous frame is encoded
@@ -276,13 +276,6 @@ class FecModel:
             self.dropped_words.append(words)
             self.dropped_packets.append(packets)
 
-    def committed(self, stream, position):
-        """Bytes of a stream readable after packets 0..position: whole words only, because the
-        residue register holds back up to seven bytes until a later packet completes their word."""
-        indices, ends = self.stream_marks[stream]
-        k = bisect.bisect_right(indices, position)
-        return (ends[k - 1] if k else 0) // 8 * 8
-
     def delivered(self, stream, position):
         """Bytes of a stream in packets 0..position, committed or not."""
         indices, ends = self.stream_marks[stream]
@@ -328,14 +321,14 @@ class FecModel:
         for step in range(1, STREAMS + 1):
             stream = (last_served + step) % STREAMS
             enabled = self._registers[stream_register(stream, 0)] & 1
-            if enabled and self.committed(stream, position) > consumed[stream]:
+            if enabled and self.delivered(stream, position) > consumed[stream]:
                 return stream
         return None
 
     def _another_waits(self, stream, position, consumed):
         for other in range(STREAMS):
             enabled = self._registers[stream_register(other, 0)] & 1
-            if other != stream and enabled and self.committed(other, position) > consumed[other]:
+            if other != stream and enabled and self.delivered(other, position) > consumed[other]:
                 return True
         return False
 
@@ -430,7 +423,7 @@ class FecModel:
             end = max(decision, frame.last_packet)
 
             # no other queue may fill up, and no gap may reach the timeout, or the early end while
-            # another stream has a committed word, while this frame still waits for its bytes
+            # another stream has committed bytes, while this frame still waits for its bytes
             timeout = registers_at_decision[stream_register(stream, 4)]
             gap = 0
             for packet in self.packets[decision + 1:frame.last_packet + 1]:

@@ -25,7 +25,8 @@ module ingress_cdc (
 );
 
   localparam int DEPTH = 8;
-  localparam int WIDTH = 77;
+  // data, keep, last, dest and the flag of a packet's first beat
+  localparam int WIDTH = 78;
 
   function automatic logic [3:0] to_gray(input logic [3:0] value);
     return value ^ (value >> 1);
@@ -56,6 +57,12 @@ module ingress_cdc (
   logic       empty;
   logic       load;
   logic       ingress_rst_seen;
+  logic       loaded;
+  logic [7:0] loaded_keep;
+  logic       word_first;
+  logic       resync;
+  logic       continues;
+  logic       skip;
 
   assign ingress_clear = ingress_rst | ingress_quiesce;
   // tready drops in the first cycle of a reset or quiesce request, not one cycle later
@@ -112,10 +119,12 @@ module ingress_cdc (
     end
   end
 
-  // the last beat of a discarded packet is written as the drop marker (keep 0)
+  // The last beat of a discarded packet is written as the drop marker (keep 0). Each entry also
+  // records whether its beat began a packet, for the core half after a core reset.
   always_ff @(posedge ingress_clk) begin
     if (push) begin
-      entries[write_ptr[2:0]] <= {s_axis_tdata, discard ? 8'h00 : s_axis_tkeep, s_axis_tlast, s_axis_tdest};
+      entries[write_ptr[2:0]] <= {~packet_open, s_axis_tdata, discard ? 8'h00 : s_axis_tkeep, s_axis_tlast,
+                                  s_axis_tdest};
     end
   end
 
@@ -128,7 +137,7 @@ module ingress_cdc (
   );
 
   assign empty = (read_gray == write_gray_sync);
-  assign load = ~crossing_hold & ~empty & (~word_valid | word_ready);
+  assign load = ~crossing_hold & ~empty & (~loaded | word_ready | skip);
   assign read_ptr_next = read_ptr + 4'd1;
 
   always_ff @(posedge core_clk) begin
@@ -143,19 +152,36 @@ module ingress_cdc (
 
   always_ff @(posedge core_clk) begin
     if (crossing_hold) begin
-      word_valid <= 1'b0;
+      loaded <= 1'b0;
     end else if (load) begin
-      word_valid <= 1'b1;
-    end else if (word_ready) begin
-      word_valid <= 1'b0;
+      loaded <= 1'b1;
+    end else if (word_ready || skip) begin
+      loaded <= 1'b0;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (load) begin
-      {word_data, word_keep, word_last, word_dest} <= entries[read_ptr[2:0]];
+      {word_first, word_data, loaded_keep, word_last, word_dest} <= entries[read_ptr[2:0]];
     end
   end
+
+  // After a core reset, words are delivered only from a packet whose first beat comes after it. The
+  // ingress half may have accepted the rest of a cut packet as ordinary beats, at the first edges of
+  // a clock that stopped before the quiesce request reached it. Those words are dropped here, and a
+  // last one goes on as the drop marker (keep 0), so that dispatch counts the cut packet once.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      resync <= 1'b1;
+    end else if (loaded && word_ready && (word_first || word_last)) begin
+      resync <= 1'b0;
+    end
+  end
+
+  assign continues = resync & ~word_first;
+  assign skip = loaded & continues & ~word_last;
+  assign word_valid = loaded & ~skip;
+  assign word_keep = continues ? 8'h00 : loaded_keep;
 
   // abort pulse at the start of an ingress reset
   always_ff @(posedge core_clk) begin

@@ -200,6 +200,7 @@ module llucmajor_fec
   logic [STREAMS-1:0][2:0]  queue_flush_count;
   logic [STREAMS-1:0][55:0] queue_flush_data;
   logic [STREAMS-1:0]       queue_space;
+  logic [STREAMS-1:0]       queue_residue_ready;
 
   for (genvar k = 0; k < STREAMS; k++) begin : g_queue
     stream_queue u_stream_queue (
@@ -220,6 +221,7 @@ module llucmajor_fec
       .flush_room  (queue_flush_room),
       .flush_count (queue_flush_count[k]),
       .flush_data  (queue_flush_data[k]),
+      .residue_ready (queue_residue_ready[k]),
       .space       (queue_space[k])
     );
   end
@@ -254,7 +256,7 @@ module llucmajor_fec
     .modcod_cfg     (modcod_cfg),
     .rate_base      (rate_base),
     .rate_words     (rate_words),
-    .queue_ready    (queue_head_valid),
+    .queue_ready    (queue_head_valid | queue_residue_ready),
     .stream_waiting (stream_waiting),
     .build_start    (build_start),
     .build_half     (build_half),

@@ -16,6 +16,7 @@ module stream_queue (
   input  logic [2:0]  flush_room,
   output logic [2:0]  flush_count,
   output logic [55:0] flush_data,
+  output logic        residue_ready,
   output logic        space
 );
 
@@ -90,6 +91,10 @@ module stream_queue (
 
   // residue flush, only with every committed word read and no packet in the queue
   assign drained = ~packet_open & ~wr_abort & ~head_valid & ~read_inflight & (read_ptr == commit_ptr);
+
+  // Committed bytes that no committed word follows ask for a frame of their own, which the timeout
+  // or the early end closes with them, so that they never wait for a packet that may not come.
+  assign residue_ready = drained & (commit_count != 3'd0);
 
   always_comb begin
     flush_take = '0;

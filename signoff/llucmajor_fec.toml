@@ -83,7 +83,7 @@ reason = "the core reset request is synchronized in the core domain and reaches 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress_cdc.entries"]
-to = ["u_ingress_cdc.word_data", "u_ingress_cdc.word_dest", "u_ingress_cdc.word_keep", "u_ingress_cdc.word_last"]
+to = ["u_ingress_cdc.word_first", "u_ingress_cdc.word_data", "u_ingress_cdc.loaded_keep", "u_ingress_cdc.word_last", "u_ingress_cdc.word_dest"]
 reason = "ingress FIFO words, read in the core domain only at slots that the synchronized write pointer shows written"
 
 [[crossing]]
