@@ -77,7 +77,8 @@ scan-shift:
 	python3 flow/scan_shift.py $(SCAN_DB)
 
 # The routed database's own figures: the floorplan check again, skew and insertion delay at the
-# port registers, the threshold voltage mix and the buffers at SRAM inputs.
+# port registers, the threshold voltage mix, the buffers at SRAM inputs and a clock arrival at
+# every register in the shift mode.
 ROUTED_REPORTS := $(REPORTS)/routed
 ECO_ROUTED_REPORTS := $(WORK_HOME)/reports/asap7/llucmajor_fec/eco/routed
 
@@ -88,6 +89,8 @@ $(ORFS) FLOW_VARIANT=$(1) FUNC_SDC=$(2) run RUN_SCRIPT=flow/report_routed.tcl RU
 	REPORTS_DIR=$(abspath $(3))
 python3 flow/check_floorplan.py --facts $(3)/3_place_facts.json --cells $(3)/3_place_cells.txt \
 	--settings flow/config.mk --settings flow/backend.mk --routed $(3)/6_routed_figures.txt
+$(ORFS) FLOW_VARIANT=$(1) SHIFT_SDC=constraints/llucmajor_fec_shift.sdc CORNERS=slow run \
+	RUN_SCRIPT=flow/report_shift_arrival.tcl RUN_LOG_NAME_STEM=6_shift_arrival REPORTS_DIR=$(abspath $(3))
 endef
 
 routed-check:

@@ -12,8 +12,16 @@ set_clock_uncertainty -setup 300 [get_clocks ingress_clk]
 set_clock_uncertainty -hold 10 [get_clocks ingress_clk]
 
 # mode
-# shift mode: every scan flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes SI. The enable is held at the flops' SE pins and not at the port, because an
+# ICG whose SE is held by case analysis passes no clock edge in the timer and would leave every
+# register behind it untimed. At the clock gates scan_en is an ordinary input, which opens them.
+set scan_enables {}
+foreach flop [get_cells -filter "ref_name =~ SDF*" *] {
+  lappend scan_enables [get_pins [get_full_name $flop]/SE]
+}
+if {[llength $scan_enables] > 0} {
+  set_case_analysis 1 $scan_enables
+}
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -44,10 +52,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach pin [all_registers -clock $clock_name -clock_pins] {
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
-      # A clock gate that case analysis holds open passes no edge in the timer, so its registers
-      # have no arrival (early infinite, late minus infinite) and are left out.
-      if {$late < $early || [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
         continue
+      }
+      if {$late < $early} {
+        error "shift mode: [get_full_name $pin] has no clock arrival"
       }
       lappend latencies [list [expr {($early + $late) / 2}] [get_full_name $pin] $pin]
     }
@@ -87,6 +96,9 @@ set_input_delay {*}$ingress_clock -max $scan_delay [get_ports {scan_in[7]}]
 set_input_delay {*}$ingress_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ingress_clock -max $scan_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$ingress_clock -min 0 [get_ports {scan_out[7]}]
+# scan enable, which reaches only the core clock's gates once the flops' SE pins are held
+set_input_delay {*}$core_clock -max $scan_delay [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # clock crossings
 # Paths between the clocks are Gray pointers and handshake bits into two-flop synchronizers,
