@@ -34,8 +34,9 @@ changes that followed it (the outline, the point bank and the clock plan).
        its TLAST or its head.
      - critical
      - The ingress side keeps an open-packet flag across a core reset and discards the rest of the packet,
-       counted as dropped. A reply cut by a core reset is closed by an abort word, and an ingress reset drops
-       the rest of a reply.
+       counted as dropped. Each crossing FIFO entry marks the first beat of a packet, and after a core reset
+       the core half drops the words of a packet that began before the reset. A reply cut by a core reset is
+       closed by an abort word, and an ingress reset drops the rest of a reply.
      - resets
    * - R3
      - At 180 lanes the limit is 4,000 cycles, but a rate 9/10 frame needs 3,645 cycles of BCH input and
@@ -137,7 +138,7 @@ changes that followed it (the outline, the point bank and the clock plan).
        output sends about 1 ms of dummy frames while stream 1 waits.
      - major
      - Once the stream's queue has been empty for 4,096 consecutive cycles, the adapter ends the frame in
-       the first further empty cycle in which another enabled stream has a word at its queue head. The end
+       the first further empty cycle in which another enabled stream is ready to be framed. The end
        flushes and pads like a timeout and is counted in TIMEOUT_FRAMES, and the timeout alone applies
        while no other stream waits. Ending at the first empty cycle was tried first and padded a frame of
        the backlog run, whose queues run empty for up to 165 cycles while the host serves the other
@@ -192,7 +193,9 @@ changes that followed it (the outline, the point bank and the clock plan).
        in the residue register, and never reach a frame, so the frame ends by timeout with 184 bytes.
      - major
      - When the timeout expires with every committed word taken and no packet of the stream open, the
-       adapter takes the residue bytes and the queue clears them. DFL is then a multiple of 8 bits.
+       adapter takes the residue bytes and the queue clears them. A queue that holds such bytes and no
+       committed word makes its stream ready, so the bytes start a frame of their own, which the timeout or
+       the early end closes. DFL is then a multiple of 8 bits.
      - residue
    * - R21
      - An ingress reset arrives after 10 beats of a packet to a stream with UPL 1,504 bits. Unless the cut

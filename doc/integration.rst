@@ -123,10 +123,11 @@ drivers and loads are those assumed at sign-off.
      - 900 ps
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
-In the ``shift`` mode both clocks have a 10 ns period, the ingress and reply ports keep 900 ps, and the
-shaper and scan ports have 4,000 ps. ``core_rst_n`` and ``ingress_rst_n`` are asynchronous and reach only
-the first stage of their synchronizers, within 900 ps of the pin. The minimum input and output delay is
-0 ps on every port, so the block's hold checks at its ports hold for any chip delay that is not negative.
+In the ``shift`` mode both clocks have a 10 ns period, the ingress and reply ports keep 900 ps, and the shaper
+and scan ports have 4,000 ps. This includes ``scan_en``, which is timed against ``core_clk`` into the clock
+gates. ``core_rst_n`` and ``ingress_rst_n`` are asynchronous and reach only the first stage of their
+synchronizers, within 900 ps of the pin. The minimum input and output delay is 0 ps on every port, so the
+block's hold checks at its ports hold for any chip delay that is not negative.
 
 The inside of the block takes the rest of the period. At 1.10 GHz the shaper interface has
 909 - 364 - 27 = 518 ps inside the block, and the ingress interface 2,000 - 900 - 60 = 1,040 ps, as the
@@ -167,9 +168,8 @@ acknowledged each other.
      - carries on, with dummy frames when no codeword is ready
      - ``shaper_valid`` low, and the output silent until the host sets FRAMER_ENABLE again
 
-With both clocks running, ``s_axis_tready`` rises at most 8 core cycles plus 4 ingress cycles after
-``core_rst_n`` rises, and at most 11 core cycles plus 8 ingress cycles after ``ingress_rst_n`` rises. The
-interface specification gives each port's state during both resets in its section on resets.
+The interface specification gives the bound within which ``s_axis_tready`` rises again after each reset
+with both clocks running (Resets, Core reset and Ingress reset), and each port's state during both resets.
 
 While ``core_rst_n`` is low, ``ingress_clk`` must run at 320 MHz or more or be stopped (finding R15).
 The core quiesces the ingress side before it resets itself, and it falls back to resetting itself after
@@ -253,6 +253,13 @@ Scan is full scan with eight chains. Chains 0 to 6 are clocked by ``core_clk`` a
 must be held low, and ``scan_in`` may be left at any static value. The chain lengths are given by the
 netlist of each revision. The SRAM macros are not on the chains.
 
+The shift SDC holds the scan enable at 1 by case analysis at the SE pins of the scan flip-flops, not at the
+``scan_en`` port. OpenSTA, the flow's timer, passes no clock edge through a clock gate whose SE pin is held by
+case analysis, so a case analysis at the port would leave every register behind a clock gate untimed. At the
+clock gates ``scan_en`` is an ordinary input, and every register has a clock arrival in the ``shift`` mode.
+The check of the routed database (``make routed-check``) reports the registers with and without a clock
+arrival in that mode and fails if any has none.
+
 Hand-off views
 ==============
 
@@ -286,7 +293,8 @@ the functional SDC without its driving cells, since the chip gives its own drive
        extraction rules (the TT file is a copy of the SS one)
    * - SDC
      - ``llucmajor_fec_func.sdc``, ``llucmajor_fec_shift.sdc``
-     - constraints of each mode, written out whole at SS with the clock tree built
+     - constraints of each mode, written out whole from the mode's own SDC at SS with the clock tree built,
+       so the shift SDC holds the SE pins of the scan flip-flops and not ``scan_en``
 
 The SDCs name the port budgets against the clock pin of the register nearest the mean clock arrival at SS.
 A chip-level timing run with the models times the paths between the block's port registers and the chip,

@@ -190,9 +190,10 @@ with TLAST it ends the packet as a dropped packet. On configuration packets (TDE
 TDEST 0 to 7 carry the byte stream of that stream. A stream packet holds at most 1,008 bytes. For a
 packetized stream (UPL not 0) every AXI packet is exactly one user packet of UPL/8 bytes. For a continuous
 stream (UPL = 0) TLAST has no meaning beyond making the packet's bytes available to framing. The block
-checks neither rule, and a longer packet is a host error. A stream's bytes become available to framing only
-when the packet that completes their 64-bit word has ended, and bytes that do not complete a word wait for
-the stream's next packet.
+checks neither rule, and a longer packet is a host error. A stream's bytes are framed in 64-bit words, each
+available to framing once the packet that completes it has ended. Bytes at the end of a packet that do not
+complete a word go out in a frame of their own stream, which the timeout or the early end closes short (see
+Register map), unless a later packet completes their word first.
 
 TDEST 8 carries configuration packets. TDEST 9 to 15 are dropped. Each dropped word is counted in
 DROPPED_WORDS, and each such packet is counted in DROPPED_PACKETS at its TLAST.
@@ -300,7 +301,8 @@ of 0 is legal and gives a reply with no data.
    * - 0x00
      - ok
    * - 0x01
-     - unknown opcode. The packet is discarded up to its TLAST and the reply has no data.
+     - unknown opcode. The packet is discarded up to its TLAST, whatever its count and length, and the reply
+       has no data.
    * - 0x02
      - an address out of range. A write item is ignored, a read item reads 0, and the other items act
        normally. A write to a read-only register is ignored with this status.
@@ -313,8 +315,9 @@ of 0 is legal and gives a reply with no data.
        and the other items act normally.
 
 When several codes apply the highest one is returned. Writes take effect in order, one per payload word.
-Table addresses are 11 bits, so an item above word 2,047 is out of range. A register address that is not in
-the register map is out of range, and unused register bits read 0 and ignore writes.
+Table addresses are 11 bits, so an item above word 2,047 is out of range. Register addresses do not wrap
+either, so an item past 0xFFFF is out of range. A register address that is not in the register map is out of
+range, and unused register bits read 0 and ignore writes.
 
 Up to two frames are in flight, and each protects the table words that it still reads. Its LDPC words,
 RATE_WORDS_r words from RATE_BASE_r of its rate slot, are protected from its scheduling decision until its
@@ -334,8 +337,9 @@ Register map
 ============
 
 Registers are 32 bits wide. A register not given a reset value resets to 0, and every register is reset by
-the core reset only. Counters are 32 bits, stop at 0xFFFFFFFE and are cleared only by a core reset. No register reads
-0xFFFFFFFF, so a data word of that value in a reply is always the abort word of a cut reply.
+the core reset only. Counters are 32 bits, stop at 0xFFFFFFFE and are cleared only by a core reset. No
+register reads 0xFFFFFFFF and the high word of a table read is at most 0x7F, so a reply word 0xFFFFFFFF with
+TLAST is always the abort word of a cut reply.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -370,7 +374,7 @@ the core reset only. Counters are 32 bits, stop at 0xFFFFFFFE and are cleared on
      - AMPLITUDE
      - RW
      - 0x5A8
-     - [11:0] amplitude A of header, pilot and dummy symbols (1,448)
+     - [11:0] amplitude A of PLHEADER, superframe header, pilot and dummy symbols (1,448)
    * - 0x0013
      - SF_LENGTH
      - RW
@@ -519,6 +523,13 @@ a packet of the stream is partly received. It is then padded. Both ends are coun
 Cycles in which a word refills the head of the queue after the previous word was taken are not counted, and
 another stream's bytes are seen a few cycles after the packet that makes them available has ended.
 
+An enabled stream whose queue holds only bytes that do not fill a word, with no packet partly received, is
+scheduled like a stream with a word. Its frame finds no word and is ended short by the timeout or the early
+end, with those bytes in its data field (DFL 40 for 5 bytes), and it is counted in TIMEOUT_FRAMES. This also
+applies to bytes that a frame ended short could not take and to bytes left over when a frame was filled.
+If a packet of the stream starts after the frame was scheduled and is still partly received when the frame
+ends, the frame carries no data (DFL 0), and the bytes go out in a later frame with that packet's bytes.
+
 For example, stream 0 sends a 188-byte packet every 0.75 ms with a timeout of 1 ms, and stream 1 has bytes
 queued. Each frame of stream 0 then ends about 4,100 core cycles after its last byte instead of waiting for
 the next packet, and the next frame is stream 1's.
@@ -634,25 +645,30 @@ applied, no ``s_axis`` handshake completes, and the only ``m_axis_reply`` handsh
 after the crossings have reopened, the abort word.
 
 The core reset clears the stream queues, the frames in construction, in the buffer and in output, the
-registers and counters, and both crossing FIFOs. Complete packets accepted at ``s_axis`` that had not been
-dispatched are lost without being counted, and packets whose reply had not started get no reply.
+registers and counters, and both crossing FIFOs. The table memory is not reset and keeps its words through
+either reset. Complete packets accepted at ``s_axis`` that had not been dispatched are lost without being
+counted, and packets whose reply had not started get no reply.
 
 With both clocks running, the crossings reopen and ``s_axis_tready`` rises at most 8 core cycles plus 4
-ingress cycles after ``core_rst_n`` rises, once the core reset has held for its 8 cycles. If a packet was
-cut by the reset (some beats accepted, not its TLAST), the ingress side accepts and discards the rest of it
-up to TLAST, and the packet is counted in DROPPED_PACKETS, so the first word dispatched after a reset is
-always the first word of a packet. A reply is cut when some of its words, or the presented beat, were on
-the port when the request arrived. Once the presented beat has been taken, if the reply still lacks its
+ingress cycles after ``core_rst_n`` rises, or 20 core cycles plus 8 ingress cycles after it falls, whichever
+is later. If a packet was cut by the reset (some beats accepted, not its TLAST), the ingress side accepts and
+discards the rest of it up to TLAST, and the packet is counted once in DROPPED_PACKETS, and its discarded
+words are not counted in DROPPED_WORDS. Every word dispatched after a core reset belongs to a packet whose
+first beat was accepted after the reset. A reply is cut when some of its words, or the presented beat, were
+on the port when the request arrived. Once the presented beat has been taken, if the reply still lacks its
 TLAST word, the reply port sends one abort word 0xFFFFFFFF with TLAST after the crossings reopen, ahead of
 any new reply.
 
 If the ingress clock is stopped during a core reset, the core reset still ends with ``core_rst_n``, and the
 crossings stay closed until the ingress clock runs again. For its first two edges after the restart the
 ingress side still acts on its state from before the stop, so up to two ``s_axis`` beats can be accepted and
-up to two reply beats presented as if the clock had not stopped. Beats accepted there after the core reset
-has ended are delivered once the crossings reopen, and beats accepted while it is still applied are dropped.
-A packet that these beats leave open is ended as a cut packet, with its rest discarded and counted in
-DROPPED_PACKETS. A reply beat presented there is followed by the abort word if its reply stays open.
+up to two reply beats presented as if the clock had not stopped. Beats accepted there while the core reset
+is still applied are dropped, and a cut packet whose TLAST is among them is not counted. Beats accepted there
+after the core reset has ended are delivered once the crossings reopen, except beats that continue a packet
+cut by the reset. These are discarded with it, and the cut packet is counted once in DROPPED_PACKETS. A
+packet that begins in these beats and is left open by them is ended as a cut packet, with its rest discarded
+and counted in DROPPED_PACKETS. A reply beat presented there is followed by the abort word if its reply stays
+open.
 
 ``shaper_valid`` is low while the core is in reset, even where a symbol was presented and not taken, so a
 PLFRAME may be cut short. Because FRAMER_ENABLE resets to 0, the output stays silent after a core reset until
@@ -664,12 +680,13 @@ Ingress reset
 An ingress reset resets the ingress side of both crossings, including a beat presented on
 ``m_axis_reply``. ``s_axis_tready`` and ``m_axis_reply_tvalid`` are low while it holds. The core learns of
 it through a synchronizer and then clears its halves of the crossing FIFOs. The crossings reopen and
-``s_axis_tready`` rises at most 11 core cycles plus 8 ingress cycles after ``ingress_rst_n`` rises. Dispatch ends the packet that it had in transfer as a dropped packet and counts it in
-DROPPED_PACKETS. A stream packet cut this way is removed from its queue, and a configuration packet cut this
-way gets no reply, while the writes it had already made stand. The configuration unit discards every reply
-word not yet handed to the port, including the replies of packets received before the reset, so the first
-reply after an ingress reset belongs to the first packet sent after it. The first beat accepted after an
-ingress reset starts a new packet.
+``s_axis_tready`` rises at most 11 core cycles plus 8 ingress cycles after ``ingress_rst_n`` rises.
+Dispatch ends the packet that it had in transfer as a dropped packet and counts it in DROPPED_PACKETS.
+Packets of which dispatch had taken no word are lost without being counted. A stream packet cut this way is
+removed from its queue, and a configuration packet cut this way gets no reply, while the writes it had
+already made stand. The configuration unit discards every reply word not yet handed to the port, including
+the replies of packets received before the reset, so the first reply after an ingress reset belongs to the
+first packet sent after it. The first beat accepted after an ingress reset starts a new packet.
 
 The core keeps its queues, frames, registers and counters, and the output carries on, with dummy frames
 when no codeword is ready. ``shaper_valid`` depends on the core reset only.
@@ -724,7 +741,8 @@ statement that the order is free, is as follows.
        read packet returns every write of earlier packets. The registers of one read are read one after
        another, so counters read in one packet are not a single snapshot.
    * - Counter increment and read
-     - The order is free. A read returns the value before or after an increment in the same cycle.
+     - A read sees the counts of every word dispatched before its header. Otherwise the order is free, and a
+       read returns the value before or after an increment in the same cycle.
    * - Two writes to one register or table word
      - They come from different packets and take effect in packet order.
    * - Replies
@@ -769,7 +787,8 @@ statement that the order is free, is as follows.
    * - FRAMER_ENABLE cleared or set
      - Checked at PLFRAME boundaries. A frame in progress completes, and a superframe header already
        begun is completed. Stopping ends the current superframe there, short of its length. When sending
-       resumes with SUPERFRAME_ENABLE set, a new superframe starts with its header.
+       resumes with SUPERFRAME_ENABLE set, a new superframe starts with its header. Where a superframe ends
+       at the boundary, the bit is checked before the next superframe header and again after it.
    * - SUPERFRAME_ENABLE set
      - Checked at each PLFRAME boundary while superframing is off. That boundary starts a superframe with
        its header.
@@ -798,3 +817,4 @@ The following are host errors. The block does not check them, and the testbench 
 * A MODCOD entry with q outside 18 to 135, or an unused modulation or t code.
 * Overlapping LDPC and point words in the table memory.
 * SF_LENGTH of 720 symbols or less while superframing is on.
+* AMPLITUDE of 2,048 or more.

@@ -40,7 +40,7 @@ Data flow
    * - Ingress crossing (``ingress_cdc``)
      - ingress to core
      - one 64-bit word per ingress cycle
-     - 8-entry register FIFO, 77 bits
+     - 8-entry register FIFO, 78 bits
    * - Dispatch and configuration (``config_unit``)
      - core
      - one word per cycle
@@ -90,8 +90,8 @@ byte sequence, and commits the words of a packet at its TLAST. The queue's 128x6
 on the core clock only, and its port is shared between writes (at most 0.48 of the cycles, the ratio of the
 two clocks) and reads.
 
-The frame scheduler picks the next enabled stream with committed data in round-robin order and copies the
-stream's settings, its MODCOD entry and the base address and size of its code table into a frame
+The frame scheduler picks the next enabled stream that is ready for framing in round-robin order and
+copies the stream's settings, its MODCOD entry and the base address and size of its code table into a frame
 descriptor (``fec_pkg::frame_desc_t``) that travels with the frame. No later register write changes a frame
 that has been scheduled, and table writes into the words that it still reads are refused. The mode adapter
 writes the BBFRAME into the frame buffer half being built. The BCH encoder reads it back at 16 bits per
@@ -101,9 +101,9 @@ and the PL framer adds the PLHEADER, pilots, PL scrambling and superframe header
 at a PLFRAME boundary the framer sends a dummy PLFRAME, so the output never waits for the encoder.
 
 The frame buffer has two halves, each FREE, BUILD, FULL or OUTPUT. A build starts when a half is FREE, no
-other build is running and an enabled stream has committed data. Builds alternate between the halves,
-starting with half 0 after reset. While one half is sent, the other is built and encoded, and it then waits
-as FULL until the framer takes it.
+other build is running and an enabled stream is ready. Builds alternate between the halves, starting with
+half 0 after reset. While one half is sent, the other is built and encoded, and it then waits as FULL until
+the framer takes it.
 
 Pipeline and throughput
 =======================
@@ -392,6 +392,11 @@ copies for the two frame-buffer halves keep every field at the boundary. In the 
 bits per half that are read later remain (modulation, column permutation, point base and PLS code). The
 flat synthesis is the size of the block, and the rows divide it by unit to within about 4%.
 
+The ingress crossing of the RTL that this document describes has 10 flip-flops that the table does not
+count: the first-beat flag of each of the 8 FIFO entries and of the word register on the core side, and the
+resynchronizing flag of the core half (see Crossing restart). The ``residue_ready`` output of the stream
+queues adds no flip-flop.
+
 The stream queues are the largest unit. Each queue has a byte packer, a commit and a flush path of its
 own, about 2,700 cells, so the eight queues hold a quarter of the cells. The frame buffer has few
 flip-flops but 1,209 cells, which are the build port's choice between three writers, an address select
@@ -648,16 +653,22 @@ Residue flush
 -------------
 
 When an empty queue closes a frame (see Mode adaptation), the adapter pulses the queue's ``flush`` with the
-number of bytes that still fit below DFLmax (``flush_room``, 1 to 7). The queue gives up the smaller of ``commit_count`` and
-that number if it holds no committed word (none in the SRAM, in a prefetch or in the head register) and no
-byte of an unfinished packet, and none otherwise. The bytes are taken from the front of both the residue and
-the commit state, and their count and the residue as it stood are returned in ``flush_count`` and
-``flush_data`` in the next cycle. The unfinished-packet condition is the queue's own ``packet_open`` rather
-than the open packet in dispatch. A packet whose first word is still in dispatch has written nothing, so
-the residue is all committed and its new bytes land behind what the flush leaves.
+number of bytes that still fit below DFLmax (``flush_room``, 1 to 7). The queue gives up the smaller of
+``commit_count`` and that number if it holds no committed word (none in the SRAM, in a prefetch or in the head
+register), no byte of an unfinished packet and no abort, and none otherwise. The bytes are taken from the
+front of both the residue and the commit state, and their count and the residue as it stood are returned in
+``flush_count`` and ``flush_data`` in the next cycle. The unfinished-packet condition is the queue's own
+``packet_open`` rather than the open packet in dispatch. A packet whose first word is still in dispatch has
+written nothing, so the residue is all committed and its new bytes land behind what the flush leaves.
 
 A dispatch write to the flushed queue in the cycle of the flush sees ``wr_ready`` low and waits one cycle,
 so the flushed bytes always come before any later byte of the stream.
+
+The queue's output ``residue_ready`` is 1 while the same conditions hold and ``commit_count`` is not 0, that
+is while committed bytes wait that no committed word follows. The scheduler takes such a queue as ready (see
+Mode adaptation), so these bytes reach a frame without waiting for a later packet of the stream. This covers
+the bytes after a stream's last packet, the bytes that a flush could not take because they did not fit, and
+the bytes left in the residue when a frame closed full.
 
 Space for the packet scheduler
 ------------------------------
@@ -710,7 +721,8 @@ Mode adaptation
 ===============
 
 The scheduler serves streams in round-robin order, starting after the stream served last (stream 0 first
-after reset), and takes the first enabled stream whose queue holds a committed word. The descriptor takes
+after reset), and takes the first enabled stream whose queue is ready. A queue is ready while its head
+register holds a word or its ``residue_ready`` is 1 (see Residue flush). The descriptor takes
 the MODCOD entry that the stream's control register names, the table base and size of that entry's rate
 slot, and the stream's MATYPE, UPL, SYNC and timeout. The frame derives Kldpc = 64,800 - 360q,
 Kbch = Kldpc - 16t and DFLmax = Kbch - 80 from the entry.
@@ -724,11 +736,11 @@ cycles after each pop. Consecutive empty cycles close the frame in two ways:
 
 * the stream's timeout, after that many empty cycles, and at once for a timeout of 0;
 * the early end, after ``EARLY_END_CYCLES`` = 4,096 empty cycles, in the first further empty cycle in which
-  another enabled stream has a word in its queue's head register.
+  another enabled stream is ready.
 
 The early end keeps a slow stream from holding the only build slot while another stream waits. The
-scheduler registers the other streams' head words as ``stream_waiting``, so the adapter sees a waiting
-stream one cycle after its word reaches the head register. The timeout still closes the frame when no other
+scheduler registers whether any other enabled stream is ready as ``stream_waiting``, so the adapter sees a
+waiting stream one cycle after its queue becomes ready. The timeout still closes the frame when no other
 stream waits, and whichever of the two comes first closes it.
 
 When the frame is closed, the adapter flushes the stream's committed residue (see Residue flush), takes the
@@ -738,6 +750,12 @@ adapter has popped every committed word. Flushed bytes are counted, checked and 
 other byte. Every frame closed by its timeout or by the early end pulses ``frame_timeout`` once, counted in
 TIMEOUT_FRAMES, also where the flushed bytes fill the data field exactly to DFLmax. The two ends share the
 counter because both close a frame short with the same flush and padding.
+
+A stream that is ready by its ``residue_ready`` alone starts a frame in which the adapter finds no head
+word. The frame is closed by the stream's timeout (at once for a timeout of 0) or by the early end, and the
+flush puts the residue bytes into it, so its DFL is 8 times their count (40 bits for 5 bytes). A packet of
+the stream that completes a word before the frame closes is taken as usual, with the residue bytes at the
+front of that word.
 
 For a packetized stream (UPL not 0) the bytes form user packets of UPL/8 bytes, counted from the first byte
 after a core reset. The first byte of the first packet must equal SYNC, and the first byte of every later
@@ -971,8 +989,9 @@ A core reset is applied inside the core only after the ingress side has closed b
 acknowledged, or 16 core cycles after the request if no acknowledge comes because the ingress clock is
 stopped. No word is thus accepted by logic that is already in reset. The core reset clears the queues, the
 frames and the registers. The ingress side keeps an open-packet flag that the core reset does not clear.
-After the reset it discards the rest of a packet that was cut and sends a drop marker, and it closes a reply
-that was cut with an abort word.
+After the reset it discards the rest of a packet that was cut and passes the packet's TLAST beat on as a drop
+marker (keep 0), and it closes a reply that was cut with an abort word. The core half of the crossing
+delivers no data word of a packet that began before the core reset (see Crossing restart).
 
 An ingress reset resets the ingress side only. The core learns of it through a synchronizer, ends the
 packet that dispatch had in transfer as a dropped packet and drops the replies still pending. The queues,
@@ -1043,13 +1062,23 @@ request, but the controller then stays in WAITING with the crossings closed for 
 stopped. When the clock runs again, the ingress side still acts for two edges on the synchronizer contents
 from before the stop, since a new value needs two edges to pass a synchronizer. In those edges it can accept
 up to two ``s_axis`` beats and load up to two reply beats, as it would have done before the stop. Beats
-accepted after the core reset has ended are past the dropped part of the FIFO and reach the core once the
-crossings reopen, while beats accepted during the core reset are dropped. A packet that such beats leave
-open is ended as a cut packet. A loaded reply beat stays on the port and is followed by the abort word if
+accepted during the core reset are dropped. Beats accepted after the core reset has ended are past the
+dropped part of the FIFO and reach the core half once the crossings reopen, where the beats that continue a
+packet cut by the reset are discarded (see below). A packet that begins in such beats and is left open by
+them is ended as a cut packet. A loaded reply beat stays on the port and is followed by the abort word if
 its reply is still open. The ingress side then closes, copies the round, and the restart completes as
 above. An ingress reset pulse that finds the ingress clock stopped leaves the ingress logic as it was, and
 the restart still empties both FIFOs. The core clock must run during an ingress reset, because
 the core learns of it through its own synchronizer only.
+
+Each ingress FIFO entry has 78 bits: the data, keep, last and destination of its beat, and a first-beat
+flag, which is 1 when the ingress side's open-packet flag was 0 as the beat was accepted. The core reset
+puts the core half into a resynchronizing state, which ends when a word that begins a packet or a TLAST
+word is taken by dispatch. Until then the core half drops every word that continues a packet, and a
+continuing TLAST word goes on to dispatch with keep 0 as the drop marker, so dispatch counts the cut
+packet once in DROPPED_PACKETS. This covers a packet whose rest the ingress side accepted as ordinary beats
+at its first edges after a stopped clock, before it saw the quiesce request. Every data word delivered
+after a core reset therefore belongs to a packet whose first beat was accepted after that reset.
 
 The reply beat on the port sits in an output register that only the ingress reset clears. A quiesce request
 stops new loads but leaves a presented beat, so a core reset never lowers ``m_axis_reply_tvalid`` or changes
@@ -1078,7 +1107,15 @@ stitched after placement, and the macros are not scanned.
 Clock gates sit at the enables of whole register groups, such as the configuration registers, the points
 of the point bank, the LDPC readout and stripe buffer, and idle stream queues. Each is the wrapper
 ``clock_gate`` around an ICG cell whose test enable is ``scan_en``, so every gate is open during shift. A
-gate enable comes from flip-flops of the same domain.
+gate enable comes from flip-flops of the same domain. Every clock gate is on the core clock.
+
+The ``shift`` mode's constraints hold the scan enable at 1 at the SE pins of the scan flip-flops (the SDFH
+cells) and not at the ``scan_en`` port. The flow's timer (OpenSTA) passes no clock edge through an ICG whose
+SE pin is held by case analysis, which would leave every register behind a clock gate without a clock arrival.
+At the clock gates ``scan_en`` is an ordinary input, with an input delay of 40% of the 10 ns shift period
+against the core clock, and it opens them, so every register has a clock arrival and is timed in the ``shift``
+mode. The check of the routed database (``make routed-check``) reports the number of registers with and
+without a clock arrival in the ``shift`` mode and fails if any register has none.
 
 Floorplan
 =========
