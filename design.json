@@ -83,7 +83,7 @@
       "+test=backlog,slowfast,earlygap",
       "+test=residue",
       "+test=cutpacket,plheader",
-      "+test=tablebusy",
+      "+test=tablebusy,cutrestart,residueidle",
       "+test=stoppedclock,replyhold"
     ]
   },

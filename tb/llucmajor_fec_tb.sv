@@ -451,6 +451,7 @@ module llucmajor_fec_tb;
   logic [19:0] shadow_sf_length = 20'd612540;
   logic [11:0] shadow_sf_header = '0;
   logic [11:0] shadow_amplitude = 12'h5A8;
+  logic [17:0] shadow_scramble_x = 18'h1;
   logic [2:0]  shadow_modulation [16];
   bit          shadow_pilots [16];
   logic [7:0]  shadow_pls [16];
@@ -467,6 +468,7 @@ module llucmajor_fec_tb;
     shadow_sf_length = 20'd612540;
     shadow_sf_header = '0;
     shadow_amplitude = 12'h5A8;
+    shadow_scramble_x = 18'h1;
     for (int m = 0; m < 16; m++) begin
       shadow_modulation[m] = '0;
       shadow_pilots[m] = 1'b0;
@@ -493,6 +495,8 @@ module llucmajor_fec_tb;
       if (value[0])
         framer_ever_enabled = 1'b1;
     end
+    if (address == 'h0011)
+      shadow_scramble_x = value[17:0];
     if (address == 'h0012)
       shadow_amplitude = value[11:0];
     if (address == 'h0013)
@@ -1030,6 +1034,136 @@ module llucmajor_fec_tb;
 
   logic [24:0] data_headers [HEADERS_KEPT][HEADER_LENGTH];
 
+  // data fields read back from the symbols of one MODCOD entry without pilots
+  localparam int PL_SECOND_OFFSET = 131072;
+  localparam int FIELD_MAX_SYMBOLS = 21600;
+
+  // bit k holds stage k + 1 of the BBFRAME scrambler, so 0x00A9 is the standard's 100101010000000
+  localparam logic [14:0] BB_SCRAMBLE_INIT = 15'h00A9;
+
+  typedef struct packed {
+    logic [15:0] matype;
+    logic [15:0] upl;
+    logic [15:0] dfl;
+    logic [7:0]  sync;
+    logic [15:0] syncd;
+    logic [31:0] byte_count;
+  } field_frame;
+
+  bit          field_watch = 1'b0;
+  logic [7:0]  field_pls = '0;
+  int          field_bits_per_symbol = 6;
+  int          field_columns [6];
+  int          field_kbch = 0;
+  int          field_labels [int];
+  logic [23:0] field_symbols [FIELD_MAX_SYMBOLS];
+  bit          field_codeword [64800];
+  field_frame  field_frames [$];
+  logic [7:0]  field_bytes [$];
+  bit          pl_x [PL_SECOND_OFFSET + FIELD_MAX_SYMBOLS + 18];
+  bit          pl_y [PL_SECOND_OFFSET + FIELD_MAX_SYMBOLS + 18];
+  bit          pl_z [PL_SECOND_OFFSET + FIELD_MAX_SYMBOLS];
+  bit          pl_z_made = 1'b0;
+  logic [17:0] pl_z_state = '0;
+
+  function automatic void make_pl_sequence(logic [17:0] state);
+    for (int k = 0; k < 18; k++) begin
+      pl_x[k] = state[k];
+      pl_y[k] = 1'b1;
+    end
+    for (int i = 0; i < PL_SECOND_OFFSET + FIELD_MAX_SYMBOLS; i++) begin
+      pl_x[i + 18] = pl_x[i + 7] ^ pl_x[i];
+      pl_y[i + 18] = pl_y[i + 10] ^ pl_y[i + 7] ^ pl_y[i + 5] ^ pl_y[i];
+      pl_z[i] = pl_x[i] ^ pl_y[i];
+    end
+    pl_z_state = state;
+    pl_z_made = 1'b1;
+  endfunction
+
+  function automatic void read_field();
+    logic [11:0] i_value;
+    logic [11:0] q_value;
+    logic [23:0] point;
+    logic [14:0] prbs;
+    logic [79:0] header;
+    logic [7:0]  crc;
+    logic [7:0]  value;
+    bit          prbs_bit;
+    field_frame  record;
+    int          rows;
+    int          label;
+    int          unknown;
+    int          padding;
+    int          dfl;
+    if (!pl_z_made || pl_z_state != shadow_scramble_x)
+      make_pl_sequence(shadow_scramble_x);
+
+    // pl descrambling, point to label, label bits to codeword
+    rows = 64800 / field_bits_per_symbol;
+    unknown = 0;
+    for (int s = 0; s < rows; s++) begin
+      i_value = field_symbols[s][23:12];
+      q_value = field_symbols[s][11:0];
+      case (2 * int'(pl_z[s + PL_SECOND_OFFSET]) + int'(pl_z[s]))
+        0: point = {i_value, q_value};
+        1: point = {q_value, 12'(-i_value)};
+        2: point = {12'(-i_value), 12'(-q_value)};
+        default: point = {12'(-q_value), i_value};
+      endcase
+      label = 0;
+      if (field_labels.exists(int'(point)))
+        label = field_labels[int'(point)];
+      else
+        unknown++;
+      for (int k = 0; k < field_bits_per_symbol; k++)
+        field_codeword[field_columns[k] * rows + s] = label[field_bits_per_symbol - 1 - k];
+    end
+    if (unknown > 0)
+      mismatch($sformatf("%s: %0d data symbols are no point of the entry after PL descrambling", frame_name(), unknown));
+
+    // bbframe descrambling
+    prbs = BB_SCRAMBLE_INIT;
+    for (int n = 0; n < field_kbch; n++) begin
+      prbs_bit = prbs[13] ^ prbs[14];
+      prbs = {prbs[13:0], prbs_bit};
+      field_codeword[n] = field_codeword[n] ^ prbs_bit;
+    end
+
+    // bbheader, data field and padding
+    for (int n = 0; n < 80; n++)
+      header[79 - n] = field_codeword[n];
+    crc = 8'h00;
+    for (int b = 0; b < 9; b++)
+      crc = crc8_update(crc, header[79 - 8 * b -: 8]);
+    record.matype = header[79:64];
+    record.upl = header[63:48];
+    record.dfl = header[47:32];
+    record.sync = header[31:24];
+    record.syncd = header[23:8];
+    if (crc != header[7:0])
+      mismatch($sformatf("%s: BBHEADER CRC-8 %h, expected %h", frame_name(), header[7:0], crc));
+    dfl = int'(record.dfl);
+    if (dfl % 8 != 0 || dfl > field_kbch - 80) begin
+      mismatch($sformatf("%s: DFL %0d is not whole bytes within %0d bits", frame_name(), dfl, field_kbch - 80));
+      dfl = 0;
+    end
+    record.byte_count = dfl / 8;
+    for (int j = 0; j < dfl / 8; j++) begin
+      for (int k = 0; k < 8; k++)
+        value[7 - k] = field_codeword[80 + 8 * j + k];
+      field_bytes.push_back(value);
+    end
+    padding = 0;
+    for (int n = 80 + dfl; n < field_kbch; n++)
+      if (field_codeword[n])
+        padding++;
+    if (padding > 0)
+      mismatch($sformatf("%s: %0d padding bits after the data field are not 0", frame_name(), padding));
+    field_frames.push_back(record);
+    $display("%0.3f ns: %s carries MATYPE %h, UPL %0d, DFL %0d, SYNC %h, SYNCD %h", $realtime, frame_name(),
+             record.matype, record.upl, record.dfl, record.sync, record.syncd);
+  endfunction
+
   function automatic string frame_name();
     if (frame_kind == KIND_DATA)
       return $sformatf("data frame %0d (PLS %0d)", frame_number, frame_pls);
@@ -1211,6 +1345,8 @@ module llucmajor_fec_tb;
       window_last_symbol = symbols_total;
       $display("%0.3f ns: data frame %0d, PLS %0d, %0d symbols, %0d mismatches", $realtime, frame_number,
                frame_pls, frame_index, frame_mismatches);
+      if (field_watch && frame_pls == field_pls)
+        read_field();
     end else if (frame_kind == KIND_DUMMY) begin
       dummy_done++;
       dummy_frames_total++;
@@ -1246,6 +1382,9 @@ module llucmajor_fec_tb;
     end
     if (frame_index < HEADER_LENGTH)
       frame_header[frame_index] = symbol;
+    if (field_watch && frame_pls == field_pls && (frame_kind == KIND_DATA || frame_kind == KIND_UNCHECKED) &&
+        frame_index >= HEADER_LENGTH && frame_index - HEADER_LENGTH < FIELD_MAX_SYMBOLS)
+      field_symbols[frame_index - HEADER_LENGTH] = symbol[23:0];
     if (frame_index == HEADER_LENGTH - 1)
       classify_frame();
     else if (frame_index >= HEADER_LENGTH)
@@ -3041,10 +3180,425 @@ module llucmajor_fec_tb;
     final_reads(1'b0, 1'b0);
   endtask
 
+  // stream 0 on a 64APSK entry of q = 18 and t code 0, made from entries 0 and 1 of the case
+  localparam int FIELD_ENTRY = 2;
+  localparam logic [15:0] FIELD_MATYPE = 16'h4000;
+  localparam int FIELD_TIMEOUT = 1000;
+  localparam int FIELD_FRAME_CYCLES = 60000;
+
+  // the reserved DVB-S2 MODCOD 30, so that no entry of the case shares the PLS
+  localparam logic [7:0] FIELD_PLS = 8'h78;
+
+  logic [7:0] field_expected [$];
+
+  task automatic setup_field_stream(output bit ready);
+    int          stream_packet;
+    int          point_base;
+    int          q;
+    int          t_code;
+    logic [31:0] format;
+    logic [31:0] columns;
+    bit          used [6];
+    logic [127:0] first_beat;
+    ready = 1'b0;
+    stream_packet = find_packet(1'b0, 1);
+    if (stream_packet < 0) begin
+      mismatch("the case has no stream packet");
+      return;
+    end
+
+    // the case's stream settings are left out, so that stream 0 starts on the entry made below
+    for (int p = 0; p < stream_packet; p++) begin
+      first_beat = case_beats[packet_first[p]];
+      if (!(beat_dest(first_beat) == DEST_CONFIG && first_beat[63:56] == OP_REG_WRITE &&
+            int'(first_beat[15:0]) < 'h0140 && int'(first_beat[15:0]) + int'(first_beat[47:32]) > 'h0100))
+        for (int b = packet_first[p]; b <= packet_last[p]; b++)
+          queue_case_beat(b);
+    end
+    wait_replies("configuration of the case");
+
+    captured.delete();
+    queue_read('h0200, 4, 1'b1);
+    queue_read('h0208, 4, 1'b1);
+    wait_replies("MODCOD entries 0 and 1");
+    if (captured.size() != 8) begin
+      mismatch($sformatf("MODCOD entries 0 and 1: %0d of 8 words read", captured.size()));
+      return;
+    end
+    q = int'(captured[4][23:16]);
+    t_code = int'(captured[4][9:8]);
+    if (captured[0][2:0] != 3'd4 || q != 18 || t_code != 0 || captured[3][7:0] == FIELD_PLS ||
+        captured[7][7:0] == FIELD_PLS) begin
+      mismatch($sformatf("the case needs a 64APSK entry 0 and an entry 1 of q = 18 and t code 0, and neither may send PLS %0d",
+                         FIELD_PLS));
+      return;
+    end
+    format = {8'd0, 8'(q), 6'd0, 2'(t_code), 1'b0, captured[4][6:4], 1'b0, 3'd4};
+    point_base = int'(captured[1][10:0]);
+    columns = captured[2];
+
+    queue_reg_write('h0200 + 8 * FIELD_ENTRY, format);
+    queue_reg_write('h0201 + 8 * FIELD_ENTRY, 32'(point_base));
+    queue_reg_write('h0202 + 8 * FIELD_ENTRY, columns);
+    queue_reg_write('h0203 + 8 * FIELD_ENTRY, 32'(FIELD_PLS));
+    queue_reg_write('h0101, 32'(FIELD_MATYPE));
+    queue_reg_write('h0102, 32'h0);
+    queue_reg_write('h0103, 32'h0);
+    queue_reg_write('h0104, FIELD_TIMEOUT);
+    queue_reg_write('h0100, 32'h1 | FIELD_ENTRY << 4);
+    captured.delete();
+    queue_table_read(point_base, 64);
+    wait_replies("stream 0 on the 64APSK entry of q = 18");
+    if (captured.size() != 128) begin
+      mismatch($sformatf("point set: %0d of 128 words read", captured.size()));
+      return;
+    end
+
+    // label of each point, and the column of each label bit
+    field_labels.delete();
+    for (int label = 0; label < 64; label++) begin
+      if (field_labels.exists(int'(captured[2 * label][23:0])))
+        mismatch($sformatf("points %0d and %0d of the 64APSK set are equal", field_labels[int'(captured[2 * label][23:0])],
+                           label));
+      field_labels[int'(captured[2 * label][23:0])] = label;
+    end
+    for (int k = 0; k < 6; k++)
+      used[k] = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      field_columns[k] = int'(columns[3 * k +: 3]);
+      if (field_columns[k] > 5 || used[field_columns[k]]) begin
+        mismatch($sformatf("MODCOD_COLUMNS_0 %h is no permutation of six columns", columns));
+        return;
+      end
+      used[field_columns[k]] = 1'b1;
+    end
+    field_bits_per_symbol = 6;
+    field_kbch = 64800 - 360 * q - 16 * (8 + 2 * t_code);
+    field_pls = FIELD_PLS;
+    field_watch = 1'b1;
+    field_frames.delete();
+    field_bytes.delete();
+    field_expected.delete();
+
+    queue_reg_write('h0010, 32'h1);
+    wait_replies("FRAMER_ENABLE");
+    ready = 1'b1;
+  endtask
+
+  function automatic void queue_field_packet(int size);
+    logic [63:0] data;
+    logic [7:0]  value;
+    int          beats;
+    beats = (size + 7) / 8;
+    for (int w = 0; w < beats; w++) begin
+      data = '0;
+      for (int j = 0; j < 8 && 8 * w + j < size; j++) begin
+        value = 8'($urandom);
+        data[8 * j +: 8] = value;
+        field_expected.push_back(value);
+      end
+      tx_beats.push_back(make_beat(4'd0, w == beats - 1, w == beats - 1 ? 8'((1 << (size - 8 * w)) - 1) : 8'hFF, data));
+      tx_owner.push_back(-1);
+    end
+  endfunction
+
+  task automatic wait_field_frame(int cycles, output bit seen);
+    longint deadline;
+    deadline = core_cycle + cycles;
+    while (field_frames.size() == 0 && core_cycle < deadline)
+      @(posedge core_clk);
+    seen = field_frames.size() > 0;
+  endtask
+
+  // the next frame read back must carry the next bytes sent to stream 0
+  task automatic check_field_frame(int dfl, string what);
+    field_frame  record;
+    logic [7:0]  expected;
+    logic [7:0]  first_expected;
+    int          wrong;
+    int          first_wrong;
+    int          extra;
+    record = field_frames.pop_front();
+    if (record.matype != FIELD_MATYPE || record.upl != 0 || record.sync != 0 || record.syncd != 0)
+      mismatch($sformatf("%s: BBHEADER MATYPE %h, UPL %0d, SYNC %h, SYNCD %h, expected %h, 0, 00, 0000", what,
+                         record.matype, record.upl, record.sync, record.syncd, FIELD_MATYPE));
+    if (int'(record.dfl) != dfl)
+      mismatch($sformatf("%s: DFL %0d, expected %0d", what, record.dfl, dfl));
+    wrong = 0;
+    first_wrong = -1;
+    extra = 0;
+    for (int j = 0; j < int'(record.byte_count); j++) begin
+      if (field_expected.size() == 0) begin
+        extra++;
+      end else begin
+        expected = field_expected.pop_front();
+        if (field_bytes[j] !== expected) begin
+          wrong++;
+          if (first_wrong < 0) begin
+            first_wrong = j;
+            first_expected = expected;
+          end
+        end
+      end
+    end
+    if (wrong > 0)
+      mismatch($sformatf("%s: %0d of %0d data field bytes differ from the bytes sent, the first at byte %0d (%h, expected %h)",
+                         what, wrong, record.byte_count, first_wrong, field_bytes[first_wrong], first_expected));
+    if (extra > 0)
+      mismatch($sformatf("%s: %0d data field bytes beyond the bytes sent", what, extra));
+    for (int j = 0; j < int'(record.byte_count); j++)
+      void'(field_bytes.pop_front());
+    if (wrong == 0 && extra == 0 && int'(record.dfl) == dfl)
+      $display("%s: DFL %0d and its %0d bytes as sent", what, dfl, record.byte_count);
+  endtask
+
+  // Step 1 leaves 5 bytes behind a frame closed by its timeout, and step 2 leaves 3 bytes behind a
+  // full frame. Each remainder must go out in a short frame of its own although no packet follows.
+  task automatic run_residue_idle();
+    bit     ready;
+    bit     seen;
+    int     sent;
+    int     size;
+    int     dummy_before;
+    int     frames;
+    int     short_frames;
+    power_on();
+    frames_unchecked = 1'b1;
+    setup_field_stream(ready);
+    if (!ready)
+      return;
+
+    // 16 bytes, then 5 more once their frame is out
+    $display("%0.3f ns: one 16-byte packet to stream 0", $realtime);
+    queue_field_packet(16);
+    wait_ingress_idle();
+    wait_field_frame(FIELD_FRAME_CYCLES, seen);
+    if (!seen) begin
+      mismatch($sformatf("no data frame of stream 0 within %0d core cycles of its 16-byte packet", FIELD_FRAME_CYCLES));
+      return;
+    end
+    check_field_frame(128, "frame of the 16-byte packet");
+    frames = 1;
+    short_frames = 1;
+
+    $display("%0.3f ns: one 5-byte packet to stream 0, and nothing more", $realtime);
+    dummy_before = dummy_done;
+    queue_field_packet(5);
+    wait_ingress_idle();
+    wait_field_frame(FIELD_FRAME_CYCLES, seen);
+    if (seen) begin
+      check_field_frame(40, "frame of the 5 bytes that complete no word");
+      frames++;
+      short_frames++;
+    end else begin
+      mismatch($sformatf("the 5 bytes that complete no word were never framed: no data frame of stream 0 in %0d core cycles after their packet, %0d dummy frames instead",
+                         FIELD_FRAME_CYCLES, dummy_done - dummy_before));
+
+      // the stranded bytes would lead the bytes of step 2, so the core starts again from reset
+      pulse_core_reset(CORE_RESET_CYCLES);
+      repeat (40)
+        @(posedge ingress_clk);
+      setup_field_stream(ready);
+      if (!ready)
+        return;
+      frames = 0;
+      short_frames = 0;
+    end
+
+    // one full data field and 3 bytes
+    $display("%0.3f ns: 7,267 bytes to stream 0 in packets of up to 512 bytes", $realtime);
+    sent = 0;
+    while (sent < 7267) begin
+      size = 7267 - sent < 512 ? 7267 - sent : 512;
+      queue_field_packet(size);
+      sent += size;
+    end
+    wait_ingress_idle();
+    wait_field_frame(FIELD_FRAME_CYCLES, seen);
+    if (!seen) begin
+      mismatch($sformatf("no data frame of stream 0 within %0d core cycles of its 7,267 bytes", FIELD_FRAME_CYCLES));
+      return;
+    end
+    check_field_frame(field_kbch - 80, "full frame of the 7,267 bytes");
+    frames++;
+
+    dummy_before = dummy_done;
+    wait_field_frame(FIELD_FRAME_CYCLES, seen);
+    if (seen) begin
+      check_field_frame(24, "frame of the last 3 bytes");
+      frames++;
+      short_frames++;
+    end else begin
+      mismatch($sformatf("the last 3 bytes, which complete no word after a full frame, were never framed: no data frame of stream 0 in %0d core cycles, %0d dummy frames instead",
+                         FIELD_FRAME_CYCLES, dummy_done - dummy_before));
+    end
+    if (field_expected.size() != 0)
+      mismatch($sformatf("%0d bytes sent to stream 0 were not seen in a frame", field_expected.size()));
+    read_counters('h0020, 6, '{frames, -1, 0, 0, -1, short_frames}, "FRAMES_SENT and TIMEOUT_FRAMES of stream 0");
+    final_reads(1'b0, 1'b0);
+  endtask
+
+  // payload word 2 of the cut packets reads as a REG_WRITE header of CONTROL with tag 0x5A and count 1
+  localparam logic [63:0] CUT_HEADER_PATTERN = 64'h015A0001_00000010;
+  localparam int CUT_SETTLE_CYCLES = 1000;
+
+  // The packet's first beats are taken, and core_rst_n falls with the next beat presented. The ingress
+  // clock stops at its next falling edge, before the reset request can reach the ingress side, and
+  // runs again 100 core cycles after an 80-cycle reset.
+  task automatic cut_at_stopped_clock(int taken);
+    longint target;
+    target = beats_accepted + taken;
+    do begin
+      @(posedge ingress_clk);
+      #0.2;
+    end while (beats_accepted < target);
+    #0.1;
+    core_rst_n = 1'b0;
+    ingress_clock_stopped = 1'b1;
+    repeat (80)
+      @(posedge core_clk);
+    #0.25;
+    core_rst_n = 1'b1;
+    repeat (100)
+      @(posedge core_clk);
+
+    // the ingress monitor saw no edge during the reset
+    forget_core_state();
+    for (int d = 0; d < 16; d++)
+      if (packet_open[d])
+        packet_discard[d] = 1'b1;
+    ingress_clock_stopped = 1'b0;
+  endtask
+
+  task automatic check_no_reply(string what);
+    reply_logging = 1'b0;
+    foreach (reply_log[k])
+      mismatch($sformatf("%s: reply word %h TLAST %b, but the cut packet gets no reply", what, reply_log[k][31:0],
+                         reply_log[k][32]));
+  endtask
+
+  task automatic cut_config_packet(logic [63:0] words [$], string what);
+    longint      symbols_before;
+    logic [31:0] expected [5];
+    string       names [5];
+    $display("%0.3f ns: %s", $realtime, what);
+    for (int k = 0; k < words.size(); k++) begin
+      tx_beats.push_back(make_beat(DEST_CONFIG, k == words.size() - 1, 8'hFF, words[k]));
+      tx_owner.push_back(0);
+    end
+    reply_log.delete();
+    reply_logging = 1'b1;
+    cut_at_stopped_clock(2);
+    symbols_before = symbols_total;
+    wait_ingress_idle();
+    repeat (CUT_SETTLE_CYCLES)
+      @(posedge core_clk);
+    check_no_reply(what);
+    if (symbols_total != symbols_before)
+      mismatch($sformatf("%s: %0d symbols sent after the restart, but FRAMER_ENABLE was never set", what,
+                         symbols_total - symbols_before));
+
+    // nothing written, the packet counted once
+    expected = '{32'h0, 32'h1, 32'h5A8, 32'd612540, 32'h0};
+    names = '{"CONTROL", "PL_SCRAMBLE_X", "AMPLITUDE", "SF_LENGTH", "SF_HEADER"};
+    captured.delete();
+    queue_read('h0010, 5, 1'b1);
+    queue_read('h0023, 1, 1'b1);
+    wait_replies(what);
+    if (captured.size() != 6) begin
+      mismatch($sformatf("%s: %0d of 6 register words read", what, captured.size()));
+      return;
+    end
+    for (int k = 0; k < 5; k++)
+      if (captured[k] !== expected[k])
+        mismatch($sformatf("%s: %s reads %h, expected %h, so a word of the cut packet was written", what, names[k],
+                           captured[k], expected[k]));
+    if (captured[5] != 1)
+      mismatch($sformatf("%s: DROPPED_PACKETS reads %0d, expected the cut packet counted once", what, captured[5]));
+
+    // an ordinary write after the restart
+    queue_reg_write('h0014, 32'h3A5);
+    read_counters('h0014, 1, '{'h3A5, 0, 0, 0, 0, 0}, {what, ", SF_HEADER written after the restart"});
+  endtask
+
+  // Packets cut by a core reset while the ingress clock is stopped, whose rest is taken on the first
+  // edges of the restarted clock. The rest must be discarded and the packet counted once.
+  task automatic run_cut_restart();
+    logic [63:0] words [$];
+    logic [63:0] data;
+    bit          ready;
+    bit          seen;
+    bit          leading;
+    field_frame  record;
+    power_on();
+    frames_unchecked = 1'b1;
+    queue_read('h0000, 2, 1'b0);
+    wait_replies("reads after power-on");
+
+    words.delete();
+    words.push_back({OP_REG_WRITE, 8'h21, 16'd3, 16'h0000, 16'h0011});
+    words.push_back(64'h3);
+    words.push_back(CUT_HEADER_PATTERN);
+    words.push_back(64'h0);
+    cut_config_packet(words, "REG_WRITE of three words cut after payload word 1, last word 0");
+
+    words[0] = {OP_REG_WRITE, 8'h22, 16'd3, 16'h0000, 16'h0011};
+    words[3] = 64'h1;
+    cut_config_packet(words, "REG_WRITE of three words cut after payload word 1, last word 1");
+
+    // the restart edges take only middle beats here
+    words.delete();
+    words.push_back({OP_REG_WRITE, 8'h23, 16'd4, 16'h0000, 16'h0011});
+    words.push_back(64'h3);
+    words.push_back(CUT_HEADER_PATTERN);
+    words.push_back(64'h1);
+    words.push_back(64'h0);
+    cut_config_packet(words, "REG_WRITE of four words cut after payload word 1");
+
+    // bytes 8 to 23 of the cut packet must not reach stream 0's queue
+    $display("%0.3f ns: 24-byte packet to stream 0 cut after its first beat", $realtime);
+    for (int w = 0; w < 3; w++) begin
+      for (int j = 0; j < 8; j++)
+        data[8 * j +: 8] = 8'(8'hC0 + 8 * w + j);
+      tx_beats.push_back(make_beat(4'd0, w == 2, 8'hFF, data));
+      tx_owner.push_back(-1);
+    end
+    reply_log.delete();
+    reply_logging = 1'b1;
+    cut_at_stopped_clock(1);
+    wait_ingress_idle();
+    repeat (CUT_SETTLE_CYCLES)
+      @(posedge core_clk);
+    check_no_reply("24-byte stream packet cut after its first beat");
+    read_counters('h0023, 1, '{1, 0, 0, 0, 0, 0}, "DROPPED_PACKETS after the cut stream packet");
+
+    // stream 0 set up, and a 40-byte packet framed alone by the timeout
+    setup_field_stream(ready);
+    if (!ready)
+      return;
+    $display("%0.3f ns: one 40-byte packet to stream 0", $realtime);
+    queue_field_packet(40);
+    wait_ingress_idle();
+    wait_field_frame(FIELD_FRAME_CYCLES, seen);
+    if (!seen) begin
+      mismatch($sformatf("no data frame of stream 0 within %0d core cycles of its 40-byte packet", FIELD_FRAME_CYCLES));
+      return;
+    end
+    record = field_frames[0];
+    leading = int'(record.byte_count) >= 16;
+    for (int j = 0; j < 16 && leading; j++)
+      if (field_bytes[j] !== 8'(8'hC8 + j))
+        leading = 1'b0;
+    if (leading)
+      mismatch("bytes 8 to 23 of the stream packet cut by the core reset begin stream 0's next data frame");
+    check_field_frame(320, "frame of the 40-byte packet after the cut stream packet");
+    final_reads(1'b0, 1'b0);
+  endtask
+
   function automatic string test_case(string name);
     case (name)
       "core_reset", "ingress_reset", "resets", "shortreset": return "packing";
-      "cutpacket", "tablebusy": return "residue";
+      "cutpacket", "tablebusy", "cutrestart", "residueidle": return "residue";
       "stuckstream", "stuckframer", "slowfast", "earlygap": return "backlog";
       "reset_sweep", "stoppedclock", "replyhold", "countstop": return "";
       default: return name;
@@ -3146,6 +3700,14 @@ module llucmajor_fec_tb;
       "slowfast": run_slow_fast();
       "earlygap": run_early_gap();
       "countstop": run_count_stop();
+      "cutrestart": begin
+        set_watchdog(0, 400000.0);
+        run_cut_restart();
+      end
+      "residueidle": begin
+        set_watchdog(0, 800000.0);
+        run_residue_idle();
+      end
       default: mismatch({"unknown test ", test});
     endcase
   endtask
