@@ -84,7 +84,7 @@
       "+test=residue",
       "+test=cutpacket,plheader",
       "+test=tablebusy,cutrestart,residueidle",
-      "+test=stoppedclock,replyhold"
+      "+test=stoppedclock,replyhold,ingressstop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1068,7 +1068,11 @@ packet cut by the reset are discarded (see below). A packet that begins in such 
 them is ended as a cut packet. A loaded reply beat stays on the port and is followed by the abort word if
 its reply is still open. The ingress side then closes, copies the round, and the restart completes as
 above. An ingress reset pulse that finds the ingress clock stopped leaves the ingress logic as it was, and
-the restart still empties both FIFOs. The core clock must run during an ingress reset, because
+the restart still empties both FIFOs. Such a pulse is outside the reset rules of the integration notes. A
+packet that the ingress side had open is then ended twice: dispatch ends it at the pulse, and the ingress
+side discards its rest up to TLAST and writes the drop marker once its clock runs, so the packet is counted
+twice in DROPPED_PACKETS. The beats taken at the first two edges after the restart are dropped with the
+FIFO. The core clock must run during an ingress reset, because
 the core learns of it through its own synchronizer only.
 
 Each ingress FIFO entry has 78 bits: the data, keep, last and destination of its beat, and a first-beat

@@ -3595,12 +3595,115 @@ module llucmajor_fec_tb;
     final_reads(1'b0, 1'b0);
   endtask
 
+  // payload word 4 of the stopped packet reads as a REG_WRITE header of SF_HEADER with tag 0x5A and count 1
+  localparam logic [63:0] STOP_HEADER_PATTERN = 64'h015A0001_00000014;
+  localparam int STOP_GAP_CYCLES = 40;
+
+  // A REG_WRITE of six items from CONTROL on, the last one out of range, is cut by an ingress reset pulse
+  // while the ingress clock is stopped, so only the core sees the pulse. The host carries on with the
+  // packet, since its own logic on that clock saw no reset either. Word 1 is written before the stop,
+  // words 2 and 3 are taken at the first two edges of the restarted clock and emptied from the crossing,
+  // and the rest up to TLAST is discarded.
+  task automatic run_ingress_stop();
+    logic [63:0]  words [$];
+    logic [127:0] beat;
+    logic [31:0]  expected [5];
+    string        names [5];
+    string        what;
+    longint       target;
+    longint       taken;
+    power_on();
+    queue_read('h0000, 2, 1'b0);
+    wait_replies("reads after power-on");
+
+    // word 2 waits on the port while the clock is stopped
+    what = "REG_WRITE of six words cut by an ingress reset with the ingress clock stopped";
+    $display("%0.3f ns: %s", $realtime, what);
+    words.push_back({OP_REG_WRITE, 8'h31, 16'd6, 16'h0000, 16'h0010});
+    words.push_back(64'h2);
+    words.push_back(64'h3);
+    words.push_back(64'h123);
+    words.push_back(STOP_HEADER_PATTERN);
+    words.push_back(64'h3A5);
+    words.push_back(64'h0);
+    target = beats_accepted + 2;
+    for (int k = 0; k < words.size(); k++) begin
+      beat = make_beat(DEST_CONFIG, k == words.size() - 1, 8'hFF, words[k]);
+      if (k == 2)
+        beat[127:112] = 16'(STOP_GAP_CYCLES);
+      tx_beats.push_back(beat);
+      tx_owner.push_back(0);
+    end
+    reply_log.delete();
+    reply_logging = 1'b1;
+    do begin
+      @(posedge ingress_clk);
+      #0.2;
+    end while (beats_accepted < target || !tx_presented);
+
+    // ingress reset pulse on a stopped clock
+    @(negedge ingress_clk);
+    ingress_clock_stopped = 1'b1;
+    repeat (10)
+      @(posedge core_clk);
+    #0.3;
+    ingress_rst_n = 1'b0;
+    repeat (20)
+      @(posedge core_clk);
+    #0.3;
+    ingress_rst_n = 1'b1;
+    repeat (100)
+      @(posedge core_clk);
+
+    // the ingress monitor saw no edge during the reset either, so it keeps the packet open
+    packet_discard[DEST_CONFIG] = 1'b1;
+    taken = beats_accepted;
+    ingress_clock_stopped = 1'b0;
+    repeat (2)
+      @(posedge ingress_clk);
+    #0.2;
+    $display("%0.3f ns: %0d beats taken at the first two edges of the restarted clock", $realtime,
+             beats_accepted - taken);
+    wait_ingress_idle();
+    repeat (CUT_SETTLE_CYCLES)
+      @(posedge core_clk);
+    check_no_reply(what);
+
+    // word 1 stands, nothing after it is written
+    expected = '{32'h2, 32'h1, 32'h5A8, 32'd612540, 32'h0};
+    names = '{"CONTROL", "PL_SCRAMBLE_X", "AMPLITUDE", "SF_LENGTH", "SF_HEADER"};
+    captured.delete();
+    queue_read('h0010, 5, 1'b1);
+    queue_read('h0022, 2, 1'b1);
+    wait_replies(what);
+    if (captured.size() != 7) begin
+      mismatch($sformatf("%s: %0d of 7 register words read", what, captured.size()));
+      return;
+    end
+    if (captured[0] !== expected[0])
+      mismatch($sformatf("%s: CONTROL reads %h, expected %h, so the write made before the reset did not stand", what,
+                         captured[0], expected[0]));
+    for (int k = 1; k < 5; k++)
+      if (captured[k] !== expected[k])
+        mismatch($sformatf("%s: %s reads %h, expected %h, so a word taken after the restart was written", what,
+                           names[k], captured[k], expected[k]));
+    if (captured[5] != 0)
+      mismatch($sformatf("%s: DROPPED_WORDS reads %0d, expected 0", what, captured[5]));
+    if (captured[6] < 1)
+      mismatch($sformatf("%s: DROPPED_PACKETS reads %0d, but the ingress reset ended the packet", what, captured[6]));
+    $display("%0.3f ns: DROPPED_PACKETS reads %0d after the cut packet", $realtime, captured[6]);
+
+    // an ordinary write after the restart
+    queue_reg_write('h0014, 32'h2C7);
+    read_counters('h0014, 1, '{'h2C7, 0, 0, 0, 0, 0}, {what, ", SF_HEADER written after the restart"});
+  endtask
+
   function automatic string test_case(string name);
     case (name)
       "core_reset", "ingress_reset", "resets", "shortreset": return "packing";
       "cutpacket", "tablebusy", "cutrestart", "residueidle": return "residue";
       "stuckstream", "stuckframer", "slowfast", "earlygap": return "backlog";
-      "reset_sweep", "stoppedclock", "replyhold", "countstop": return "";
+      "reset_sweep", "stoppedclock", "replyhold", "countstop", "ingressstop": return "";
       default: return name;
     endcase
   endfunction
@@ -3708,6 +3811,7 @@ module llucmajor_fec_tb;
         set_watchdog(0, 800000.0);
         run_residue_idle();
       end
+      "ingressstop": run_ingress_stop();
       default: mismatch({"unknown test ", test});
     endcase
   endtask
