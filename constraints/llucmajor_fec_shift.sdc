@@ -96,8 +96,11 @@ set_input_delay {*}$ingress_clock -max $scan_delay [get_ports {scan_in[7]}]
 set_input_delay {*}$ingress_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ingress_clock -max $scan_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$ingress_clock -min 0 [get_ports {scan_out[7]}]
-# scan enable, which reaches only the core clock's gates once the flops' SE pins are held
-set_input_delay {*}$core_clock -max $scan_delay [get_ports scan_en]
+# The scan enable reaches only the core clock's gates once the flops' SE pins are held. Its net
+# spreads to every scan flop through about 6 ns of buffers, so it keeps the smallest port budget
+# of this mode rather than that of the scan data ports.
+set scan_enable_delay [expr {0.09 * $core_period}]
+set_input_delay {*}$core_clock -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # clock crossings
