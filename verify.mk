@@ -171,7 +171,7 @@ endef
 # the pin table of the integration notes, from the base's LEF abstract (make views-base first)
 pin-table:
 	python3 flow/pin_table.py $(VIEWS)/base/llucmajor_fec.lef --out doc/pins.rst \
-		--source "base, final database of the sixth pass"
+		--source "base, final database of the seventh pass"
 
 views: views-base views-eco
 
