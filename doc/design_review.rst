@@ -37,7 +37,7 @@ changes that followed it (the outline, the point bank and the clock plan).
        counted as dropped. Each crossing FIFO entry marks the first beat of a packet, and after a core reset
        the core half drops the words of a packet that began before the reset. A reply cut by a core reset is
        closed by an abort word, and an ingress reset drops the rest of a reply.
-     - resets
+     - resets, cutrestart
    * - R3
      - At 180 lanes the limit is 4,000 cycles, but a rate 9/10 frame needs 3,645 cycles of BCH input and
        about 390 of readout, about 4,045 in all. Six parity macros (252 um) do not fit beside the 166.6 um
@@ -196,7 +196,7 @@ changes that followed it (the outline, the point bank and the clock plan).
        adapter takes the residue bytes and the queue clears them. A queue that holds such bytes and no
        committed word makes its stream ready, so the bytes start a frame of their own, which the timeout or
        the early end closes. DFL is then a multiple of 8 bits.
-     - residue
+     - residue, residueidle
    * - R21
      - An ingress reset arrives after 10 beats of a packet to a stream with UPL 1,504 bits. Unless the cut
        packet is rolled back to the last commit, words and residue alike, the later packets of the stream

@@ -35,17 +35,17 @@ Both revisions share the scan shift SDC, ``constraints/llucmajor_fec_shift.sdc``
 Status
 ======
 
-The base revision passes sign-off at 1.05 GHz: the sign-off command gave SIGNOFF PASS in both modes at SS,
-TT and FF on the final database of the sixth pass, at commit a2455bc (README, Status; ``runs/signoff.csv``).
-The ECO revision passes sign-off at 1.10 GHz: SIGNOFF PASS on the final database of ECO round 3, made
-from the base's final database by threshold voltage swaps alone (62 cells to SLVT, none added or moved),
-with setup +5.8 ps at SS and hold +6.5 ps at FF at 909 ps (``runs/eco_to_1100.rst``).
-That sign-off ran at commit ee11826.
+Both revisions were laid out from the RTL frozen at commit f72c29d (the seventh pass,
+``runs/seventh_pass.rst``). The sign-off command gives SIGNOFF OPEN for both, in both modes at SS, TT and
+FF. Every check passes except two items that stand in ``signoff/pending``: the ``scan_en`` port drives six
+scan flip-flops' SE pins without a buffer, and the clock slew at TT is 73.6 ps, against 60 ps, at five
+clock pins of point table entry 39. The base has setup +32.2 ps at SS and hold +7.2 ps at FF at 952 ps.
+The ECO revision is made from the base's final database by threshold voltage swaps alone (118 cells to
+SLVT, none added or moved), with setup @@ECO_SETUP@@ at SS and hold @@ECO_HOLD_FF@@ at FF at 909 ps.
 
-Release 1.0 (tag ``v1.0``) repeated both from a clean checkout of f8819ce with an empty build folder:
-``make signoff`` gave SIGNOFF PASS for both revisions with the same figures, and ``signoff run --release``
-gave SIGNOFF PASS on both configurations (``runs/release.rst``). Of the project's own checks, only the
-density check fails there, by one window, on both final databases.
+Release 1.0 (tag ``v1.0``) is the earlier layout of the RTL of 8c97475, with SIGNOFF PASS for both
+revisions (``runs/release.rst``). That RTL has the two defects that f72c29d mends, and its shift mode
+did not time the registers behind the clock gates.
 
 Every figure of a run, such as slack, area, utilization, power and IR drop, comes from the runs table in
 ``runs/`` and holds only for the run that it names. The SRAM views are typical only, so timing and power
@@ -80,10 +80,10 @@ goes through its crossings, which its SDC bounds to 900 ps.
 
 The clock tree is built from the ``core_clk`` pin on the east edge along the strip, and from the
 ``ingress_clk`` pin on the west edge. Its insertion delay is carried in each revision's Liberty models.
-On the base's final database the mean insertion delay over all registers is 490.4 ps at SS and 273.7 ps
-at FF on ``core_clk``, and 210.1 ps and 107.0 ps on ``ingress_clk``; at the port registers it is 491.5 ps
-and 272.8 ps on ``core_clk`` (skew 11.6 ps and 16.0 ps) and 209.7 ps and 106.8 ps on ``ingress_clk``
-(skew 37.7 ps and 26.2 ps) (``make routed-check``, sixth pass). The ECO keeps the clock tree, so the ECO
+On the base's final database the mean insertion delay over all registers is 528.9 ps at SS and 296.3 ps
+at FF on ``core_clk``, and 215.5 ps and 110.2 ps on ``ingress_clk``; at the port registers it is 522.7 ps
+and 295.4 ps on ``core_clk`` (skew 20.9 ps and 15.9 ps) and 215.4 ps and 110.0 ps on ``ingress_clk``
+(skew 90.5 ps and 65.0 ps) (``make routed-check``, seventh pass). The ECO keeps the clock tree, so the ECO
 revision's insertion differs from the base's only by the extraction of the nets that it routes again.
 
 Port budgets
@@ -213,14 +213,14 @@ Pins
 
 The long north and south edges carry no pins. The pins sit on the west and east edges, within the span of
 the central channel between the macro rows, on M4. The positions below are those of the base's LEF
-abstract (``make views-base`` on the final database of the sixth pass, die 501.984 x 86.4 um), where y
+abstract (``make views-base`` on the final database of the seventh pass, die 502.47 x 86.4 um), where y
 counts from the south edge. The ECO keeps every pin, and its sign-off holds the pins and their order to
 the base's final database, so the two revisions have the same pins.
 
-In short, the west edge holds ``ingress_clk`` (y 66.444), ``ingress_rst_n`` (y 32.556), ``s_axis_*``,
+In short, the west edge holds ``ingress_clk`` (y 66.924), ``ingress_rst_n`` (y 40.716), ``s_axis_*``,
 ``m_axis_reply_*``, ``scan_en``, ``scan_in`` and ``scan_out``, 141 pins from y 18.924 to 67.500 um. The east
-edge holds ``core_clk`` (y 18.924), ``core_rst_n`` (y 35.340) and ``shaper_*``, 30 pins from y 18.924 to
-59.628 um. Each port is listed below.
+edge holds ``core_clk`` (y 18.924), ``core_rst_n`` (y 40.332) and ``shaper_*``, 30 pins from y 18.924 to
+53.292 um. Each port is listed below.
 
 .. include:: pins.rst
 
@@ -241,8 +241,8 @@ eight 128x64 macros and 9 mW for the 2048x39, 113 mW or 161 mA in all, plus the 
 of the workload run. In a hierarchy the drops of the levels add, so the block takes 3% of the chip's budget
 for itself, and the chip's grid down to the block's M9 pins must stay within what is left of the chip's
 budget. On the base's final database the block's own drop is 2.38% (16.6 mV) on VDD and 1.92% (13.4 mV) on
-VSS, both worst at the queue 1 macro near the west end, at 193.3 mW, of which 175.1 mW in the SRAMs (sign-off
-run at a2455bc).
+VSS, both worst at the queue 1 macro near the west end, at 193.6 mW, of which 175.1 mW in the SRAMs (sign-off
+run at 36fdc13, seventh pass).
 
 Scan
 ====
@@ -302,7 +302,7 @@ while a flat run with the netlist and SPEF also covers the paths inside the bloc
 
 The models give each port's setup and hold against the edge at the block's clock pin, so they include the
 block's own insertion delay, which they also carry as clock tree path arcs. At SS the largest hold
-requirement is 376.3 ps on the shaper inputs and 109.9 ps on ``s_axis_*``, because data from the chip
+requirement is 401.7 ps on the shaper inputs and 107.5 ps on ``s_axis_*``, because data from the chip
 must not change until the clock has reached the registers inside. The two revisions' models are equal to
 within 0.1 ps, since the ECO changed no cell on a port path.
 
@@ -314,13 +314,13 @@ within 0.1 ps, since the ECO changed no cell on a port path.
      - Commit
      - Database
    * - base
-     - cfaf3f0
-     - final database of the sixth pass from the release run (clean checkout of f8819ce), SIGNOFF PASS
-       there and at a2455bc (``make views-base``)
+     - 88f736a
+     - final database of the seventh pass (``make views-base``), SIGNOFF OPEN at 36fdc13 with the two
+       pending items
    * - ECO
-     - cfaf3f0
-     - final database of ECO round 3 from the release run, finished by ``make eco-finish``, SIGNOFF PASS
-       there and at ee11826 (``make views-eco``)
+     - 88f736a
+     - final database of ECO round 3 of the seventh pass, finished by ``make eco-finish``, SIGNOFF OPEN
+       at cecc385 with the two pending items (``make views-eco``)
 
 The two LEF abstracts are identical. The views are built into ``build/`` and are not kept in the
 repository.
@@ -328,12 +328,12 @@ repository.
 Open items
 ==========
 
-* The densest 10 x 10 um window of the final database holds 65.0% cell area, at the point table, over
-  the project's own limit of 65%, in both revisions (62.7% after the clock tree, where the
-  specification sets the target).
-* The mean core clock insertion at SS is 490.4 ps against the specification's target of about 400 ps.
-  The gated branches at both ends of the strip set it (``runs/clock_branches.rst``).
-* The ECO's change bound is 4,390 cells, 5% of the 87,808 placed cells in the base's sign-off report.
+* Neither revision has SIGNOFF PASS. The ``scan_en`` port drives six scan flip-flops' SE pins without a
+  buffer, and the clock slew at TT is 73.6 ps, against 60 ps, at five clock pins of point table entry 39.
+  Both are listed in ``signoff/pending`` and need a new base layout.
+* The mean core clock insertion at SS is 528.9 ps against the specification's target of about 400 ps.
+  The gated branches at both ends of the strip set it (``runs/clock_branches.rst``, on the sixth pass).
+* The ECO's change bound is 4,444 cells, 5% of the 88,898 placed cells in the base's sign-off report.
   The ECO added and moved none.
 * The ECO keeps the base's 28.6 ps setup uncertainty, which the locked limits require, rather than 3% of
   909 ps (27.3 ps).
