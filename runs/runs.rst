@@ -57,6 +57,13 @@ ECO rounds 1 to 3          routed, round 3        +5.8    0       +6.5   n/a    
 ECO revision at 0.909 ns   sign-off, PASS         +5.8    0       +6.5   n/a       0       n/a
 Release 1.0, base          sign-off, PASS         +40.1   0       +6.5   n/a       0       12,775 um2
 Release 1.0, ECO           sign-off, PASS         +5.8    0       +6.5   n/a       0       12,775 um2
+Seventh pass               placement              -17.4   -41     n/a    n/a       n/a     11,984 um2
+Seventh pass               clock tree             +1.64   0       +9.99  n/a       n/a     n/a
+Seventh pass               global route           +21.6   0       +10.0  0         n/a     n/a
+Seventh pass               detailed route, end    +29.9   0       +7.4   n/a       0       n/a
+Seventh pass               repair after routing   +32.2   0       +7.2   n/a       0       12,848 um2
+Seventh pass, base         sign-off, OPEN         +32.2   0       +7.2   n/a       0       12,848 um2
+Seventh pass, ECO          sign-off, OPEN         +6.4    0       +5.9   n/a       0       12,848 um2
 =========================  =====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
@@ -77,7 +84,9 @@ and "Repair after routing and ECO rounds, trial on a stock
 block", which has no row here because it ran on another design. Pass 1 of the
 first placement had an open VSS rail, found after the run. The first two placements ran at 120 lanes.
 
-"Release 1.0 from a clean checkout" holds the release run's two rows.
+"Release 1.0 from a clean checkout" holds the release run's two rows. "Seventh pass: the mended RTL laid
+out again, both revisions" holds the seventh pass's rows, whose sign-off rows are OPEN with two
+items pending.
 
 "Where the core clock's insertion goes, sixth pass" reads the base's routed tree branch by branch. It
 has no row in the table, because no flow stage was run for it.

@@ -10,71 +10,64 @@ ECO.
 
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
-The picture shows the signal layers M2 (blue) to M7 (black) of the base's final GDS (502.0 x 86.4 um),
-drawn by `make routed-image` from the database that passed sign-off at a2455bc: stream queue macros at the west
+The picture shows the signal layers M2 (blue) to M7 (black) of the base's final GDS (502.5 x 86.4 um),
+drawn by `make routed-image` from the seventh pass's final database: stream queue macros at the west
 end, the LDPC table, parity and frame buffer macros along the north and south edges, the standard cells
 in the channel between them, and the east region with the mapper, point table and PL framer. The ECO
-revision has the same layout, since it only swapped 62 cells to a faster threshold voltage.
+revision has the same layout, since it only swaps cells to a faster threshold voltage.
 
 ## Status
 
-Both revisions have **SIGNOFF PASS** from the sign-off command (1.6d), each in a run of its own, in both
-modes at SS, TT and FF, with `signoff/pending` empty:
+The RTL is frozen at commit **f72c29d**. Both revisions were laid out again from it in the seventh
+pass (`runs/seventh_pass.rst`), which `make signoff` ran from an empty build folder with the flow
+stages of c02613f. Neither revision has SIGNOFF PASS: the sign-off command gives **SIGNOFF OPEN** for
+both, in both modes at SS, TT and FF, because two items fail and stand in `signoff/pending`:
 
-- base, 1.05 GHz: **SIGNOFF PASS** at commit **a2455bc** (28 checks passed), on the final database of
-  the sixth pass (`runs/sixth_pass.rst`);
-- ECO, 1.10 GHz: **SIGNOFF PASS** at commit **ee11826** (29 checks passed, the frozen items and the
-  change bound among them), on the final database of ECO round 3 (`runs/eco_to_1100.rst`).
+- the `scan_en` port drives six scan flip-flops' SE pins without a buffer (`electrical`,
+  `port_buffers`), found once the shift mode stopped holding the port constant;
+- the clock slew at TT is 73.6 ps at five clock pins of point table entry 39, against 60 ps (`clocks`).
 
-The RTL is frozen at commit **8c97475**. The ECO reached 1.10 GHz in its first round with 62 threshold
-voltage swaps and no cell added or moved. Rounds 2 and 3 found nothing left to fix
-(`runs/eco_rounds.rst`).
+Every other check passes: 27 checks for the base and 27 for the ECO (with the frozen items and the
+change bound among them), both in runs at 6e28382. The 1.10 GHz
+ECO reached its clock in round 1 with 118 threshold voltage swaps and no cell added or moved. Rounds 2
+and 3 found nothing left to fix (`runs/eco_rounds.rst`). Both failing items need a new layout of the
+base: a buffer at the `scan_en` port, and a stronger or split leaf below the point table's clock gates.
 
-**Release 1.0** (tag `v1.0`): `make signoff` for both revisions from a clean clone of **f8819ce**, with an
-empty build folder, ran to its end in one piece (3 h 55 min). It gave SIGNOFF PASS for both
-revisions, with 2 of its 11 steps failed: the two density checks, a listed miss. Every figure in the
-table below that comes from those runs was compared with the release run's reports, and none differed.
-`signoff run --release` on each configuration in the release build folder also gave SIGNOFF PASS:
-29 checks for the base, 30 for the ECO. The views of both revisions were built from the release
-databases. The commits after f8819ce up to the tag change no stage input: a report script, the views'
-TT SPEF, documents and records (`runs/release.rst`).
-
-Both revisions are signed off by the command. Not every own check passes, though. The density check
-fails on both final databases by one window, and the clock insertion is over its target. Both stay
-open in the list below. Each figure below names the commits of its runs, and the release run
-repeated every one of them.
+Release 1.0 (tag `v1.0`) is the earlier layout of the RTL of 8c97475, signed off with SIGNOFF PASS
+(`runs/release.rst`). That RTL had the two defects that the freeze at f72c29d mends, and its shift
+mode left every register behind a clock gate untimed.
 
 | Target | Specification | Base, 1.05 GHz | ECO, 1.10 GHz |
 |---|---|---|---|
-| Core clock | 0.952 ns base, 0.909 ns ECO | **SIGNOFF PASS**, setup +40.1 ps at SS | **SIGNOFF PASS**, setup +5.8 ps at SS |
-| Hold | met at SS, TT and FF | +25.5 / +15.4 / +6.5 ps in both modes | +25.5 / +15.4 / +6.5 ps |
-| Ingress clock, scan shift | 500 MHz, 100 MHz | met in the `func` and `shift` modes | met |
-| Port budgets | ingress 900 ps, shaper 40% of the period | 900 ps, 380.8 ps, met | 900 ps, 364 ps, met |
-| ECO change | at most 5% of instances added or moved | n/a | 0 added, 0 moved of the bound 4,390; 62 swapped |
+| Core clock | 0.952 ns base, 0.909 ns ECO | setup +32.2 ps at SS | setup +6.4 ps at SS |
+| Hold | met at SS, TT and FF | +18.2 / +13.8 / +7.2 ps in both modes | +18.2 / +10.9 / +5.9 ps |
+| Ingress clock, scan shift | 500 MHz, 100 MHz | met in the `func` and `shift` modes, with all 15,429 registers clocked in `shift` | met |
+| Port budgets | ingress 900 ps, shaper 40% of the period | 900 ps, 380.8 ps, met; `scan_en` 900 ps in `shift` | 900 ps, 364 ps, met |
+| ECO change | at most 5% of instances added or moved | n/a | 0 added, 0 moved of the bound 4,444; 118 swapped |
 | Frozen in the ECO | RTL, logic, outline, pins, macros, grid, clock tree | n/a | 10 of 10 frozen items unchanged |
 | Routing, DRC, LVS | clean | routing and DRC 0, LVS pass | the same |
 | Encode time x lanes | at most 720,000 | 6,064 x 60 = 363,840 | the same netlist |
 | Output cycles per symbol | at most 2.0 | 290,015 / 145,008 = 1.99999 | the same |
-| Outline | about 6:1, long edges free of pins, die at most 45,000 um2 | core 499.824 x 84.24 um (5.93:1), die 43,371 um2, pins west and east | the same |
-| Utilization of the core less macros | 48% (46 to 50% held by the flow) | 46.6% | 46.6% |
-| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 62.7% after the clock tree; **65.0%** on the final database (fails by one window) | **65.0%** (fails, the same window) |
-| Cells | the measured size (specification, Size) | 85,344 at synthesis, 87,808 placed | 87,808 |
-| SLVT share | at most 25% of cells | 5.27% | 5.34% |
-| Clock insertion, core | about 400 ps at SS | **490.4 ps** mean over 14,729 registers (open) | 490.4 ps |
-| Port skew at SS | reported | core 11.6 ps, ingress 37.7 ps | the same |
-| Clock slew | at most 60 ps at TT | 57.1 ps | 57.1 ps |
-| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 32.0 to 57.5 ps | clock tree frozen |
+| Outline | about 6:1, long edges free of pins, die at most 45,000 um2 | core 500.31 x 84.24 um (5.94:1), die 43,413 um2, pins west and east | the same |
+| Utilization of the core less macros | 48% (46 to 50% held by the flow) | 46.8% | 46.8% |
+| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 61.2% after the clock tree, 63.0% on the final database | 63.0% on the final database |
+| Cells | the measured size (specification, Size) | 85,802 at synthesis, 88,898 placed | 88,898 |
+| SLVT share | at most 25% of cells | 4.82% | 4.95% |
+| Clock insertion, core | about 400 ps at SS | **528.9 ps** mean over 14,731 registers (open) | 528.9 ps |
+| Port skew at SS | reported | core 20.9 ps, ingress 90.5 ps | the same |
+| Clock slew | at most 60 ps at TT | **73.6 ps** (open) | **73.6 ps** (open) |
+| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 30.8 to 48.9 ps | clock tree frozen |
 | Static IR drop | 3% per rail | VDD 2.38%, VSS 1.92% | VDD 2.42%, VSS 1.95% |
-| Power, workload | reported | 193.3 mW, 175.1 mW of it in SRAMs | 196.9 mW, 177.9 mW in SRAMs |
+| Power, workload | reported | 193.6 mW, 175.1 mW of it in SRAMs | 197.2 mW, 177.9 mW in SRAMs |
 | Coverage, mutants | bars of the sign-off command | 99.2% of lines, 98.4% of branches; mutants 93.3% in all, 90.0% in control logic | pass |
 
 Where the sources are: timing, routing, DRC, LVS, goals, IR drop, power and clock slew are the sign-off
-command's (base at a2455bc, ECO at ee11826, figures in `runs/signoff.csv`); utilization, SLVT share,
-insertion and port skew are `make routed-check` and `make routed-check-eco`; the density is
-`make density` on each final database; the SRAM taps are the clock tree stage's own check. The base's
-own-check figures come from the first `make signoff` run of the sixth pass, the ECO's from the runs
-recorded in `runs/eco_to_1100.rst`. The release run at f8819ce gave each of them again. The SRAM views are typical only, so timing and power figures through
-them are estimates. Every run that decided something is in `runs/`, whose table lists them.
+command's (base recorded at 36fdc13, ECO at 6e28382, figures in `runs/signoff.csv`); utilization, SLVT
+share, insertion, port skew and the shift mode's register count are `make routed-check` and
+`make routed-check-eco`; the density is `make density` on each final database (and on the clock tree
+database); the SRAM taps are the clock tree stage's own check. All come from the seventh pass's
+`make signoff` run. The SRAM views are typical only, so timing and power figures through them are
+estimates. Every run that decided something is in `runs/`, whose table lists them.
 
 ## What is closed and what is open
 
@@ -83,38 +76,43 @@ Closed:
   rows R1 to R32, each with its test or run or its settled text) and integration notes for both
   revisions (`doc/integration.rst`).
 - Reference model (`model/`), which checks itself and writes the test cases in `tests/cases/`.
-- RTL (`rtl/`), frozen at 8c97475, and the self-checking testbench (`tb/`), which passes all 16 runs
-  on it, among them a directed run for every review row that the RTL fixes. The R13 test `countstop`
-  runs as `make countstop`.
+- RTL (`rtl/`), frozen at f72c29d, and the self-checking testbench (`tb/`), which passes all its runs
+  on it (16 sign-off runs holding 27 tests), among them a directed run for every review row that the
+  RTL fixes and the runs `cutrestart`, `residueidle` and `ingressstop`. The first two fail on the RTL
+  of 8c97475. The R13 test `countstop` runs as `make countstop`.
 - The flow to GDS: the 6:1 outline sized from the netlist, the floorplan check (`flow/check_floorplan.py`),
   the core clock spine with sized leaves and SRAM clock taps 20 to 60 ps ahead of their registers, scan
   chains stitched by clock gate, the point table's clock gates spread after the tree, timing repair
   before and after global routing, detailed routing to no violation and the repair after routing
   (`make eco`), which routes the whole block again from its guides.
-- **Base at 1.05 GHz: SIGNOFF PASS** from the command at a2455bc, with scan shift through all 8 chains, the four-state reset
-  simulation and the routed floorplan check passing on its final database.
-- **ECO to 1.10 GHz: SIGNOFF PASS** from the command at ee11826. Round 1 swapped 62 cells to SLVT and took setup at SS from
-  -2.9 ps to +5.8 ps with hold unchanged; rounds 2 and 3 changed nothing. Each round fails when a net of
-  two or more pins is left without a wire (`flow/eco_wires.tcl`), which caught the open nets of the
-  round's first try. Scan shift, the four-state simulation and the routed floorplan check pass on the ECO
-  database too.
-- Hand-off views of both revisions (`make views`): GDS, LEF abstract, Liberty models at SS and FF,
-  netlist, SPEF at SS, TT and FF, and the SDC of each mode, built from the release run's databases at
-  cfaf3f0.
-- Release 1.0: `make signoff` from a clean checkout of f8819ce, SIGNOFF PASS for both revisions, the
-  README compared with its output, `signoff run --release` PASS on both configurations
-  (`runs/release.rst`), tag `v1.0`.
+- The timing ECO to 1.10 GHz as scripted rounds on the base's routed database (`make eco-round1` to
+  `make eco-round3`). Each round fails when a net of two or more pins is left without a wire
+  (`flow/eco_wires.tcl`). No ECO or metal-change script of the earlier layout is left unused: the
+  rounds are the same scripts.
+- The shift mode times every register: the scan enable is held at the scan flops' SE pins, not at the
+  port, and `make routed-check` fails if any register has no clock arrival in that mode (15,429 of
+  15,429 have one on both final databases).
+- Scan shift through all 8 chains, the four-state reset simulation, the routed floorplan check and the
+  density check pass on both final databases. Hand-off views of both revisions (`make views`): GDS, LEF
+  abstract, Liberty models at SS and FF, netlist, SPEF at SS, TT and FF, and the SDC of each mode,
+  built from the seventh pass's databases.
 
 Open:
-- Density on the final databases: 65.0% in one window at the point table, over the check's 65% (62.7%
-  after the clock tree, where the specification sets the target), in both revisions.
-- Clock insertion of 490.4 ps mean at SS against about 400 ps. `make clock-branches` shows that the
-  gated branches at both ends of the strip set it, about 500 ps each before balancing
-  (`runs/clock_branches.rst`). Bringing it down needs a new base pass, which was not started.
-- Four mutants survive at 8c97475 (`runs/bench_mutants_coverage.rst`). Three were shown equivalent by
-  reading the RTL and the mutated netlist, not by a proof (`mode_adapter` empty-cycle bit 9,
-  `framer_sf_header` bound, a column reader's skip bit 5). The `ldpc_encoder` `counting` mutant adds a
-  constant 4 cycles to ENCODE_CYCLES_MAX, which only a cycle-exact encode time in the model would catch.
+- SIGNOFF PASS for both revisions, held back by the two pending items above. Both need a new base
+  layout.
+- Clock insertion of 528.9 ps mean at SS against about 400 ps. `make clock-branches` on the sixth pass
+  showed that the gated branches at both ends of the strip set it (`runs/clock_branches.rst`). The
+  spine was not changed.
+- Four mutants survive at f72c29d, the same four as at 8c97475 (`runs/bench_mutants_coverage.rst`).
+  Three were shown equivalent by reading the RTL and the mutated netlist, not by a proof
+  (`mode_adapter` empty-cycle bit 9, `framer_sf_header` bound, a column reader's skip bit 5). The
+  `ldpc_encoder` `counting` mutant adds a constant 4 cycles to ENCODE_CYCLES_MAX, which only a
+  cycle-exact encode time in the model would catch.
+- Known behaviours at the edge of the reset rules, stated in the specification and not changed: an
+  ingress reset pulse that finds the ingress clock stopped counts a packet that the ingress side had
+  open twice in DROPPED_PACKETS; a cut packet whose TLAST is taken at the restart edges while the core
+  reset is still applied is not counted; a frame started by residue bytes carries no data (DFL 0) if a
+  packet of its stream is still open when it closes.
 
 ## Use
 
@@ -138,7 +136,7 @@ command, which is the project's sign-off.
 | `make pin-table` | writes the pin table of the integration notes (`doc/pins.rst`) from the base's LEF abstract |
 | `make signoff-eco` | `signoff run` of the 1.10 GHz revision, after checking its bound on added and moved cells (`make eco-limit` writes it) |
 | `make routed-image` | draws the signal layers of the final GDS to `doc/images/routed.png` |
-| `make routed-check`, `make routed-check-eco` | the floorplan check again on the base's or the ECO's final database, with skew and insertion delay at the port registers, the threshold voltage mix and the buffers at SRAM inputs |
+| `make routed-check`, `make routed-check-eco` | the floorplan check again on the base's or the ECO's final database, with skew and insertion delay at the port registers, the threshold voltage mix, the buffers at SRAM inputs and the shift mode's clock arrival at every register |
 | `make check` | holds the placed design to the floorplan and scan targets |
 | `make clock-branches` | the core clock's arrival at each spine buffer and the registers' arrival below each tap and gate driver on the base's final database at SS, with the densest window's cells by kind (a report, not a check) |
 | `make density` | cell area in every 10 x 10 um window of the clock tree database (`DENSITY_DB=` another, `DENSITY_REPORTS=` its report folder), with the densest windows listed; fails over 65% |
