@@ -27,9 +27,8 @@ both, in both modes at SS, TT and FF, because two items fail and stand in `signo
   `port_buffers`), found once the shift mode stopped holding the port constant;
 - the clock slew at TT is 73.6 ps at five clock pins of point table entry 39, against 60 ps (`clocks`).
 
-Every other check passes: 27 checks for the base and 27 for the ECO (with the frozen items and the
-change bound among them), both in runs at 6e28382. The 1.10 GHz
-ECO reached its clock in round 1 with 118 threshold voltage swaps and no cell added or moved. Rounds 2
+Every other check passes, 27 for each revision in runs at 6e28382. The ECO's include its frozen items
+and its change bound. The 1.10 GHz ECO reached its clock in round 1 with 118 threshold voltage swaps and no cell added or moved. Rounds 2
 and 3 found nothing left to fix (`runs/eco_rounds.rst`). Both failing items need a new layout of the
 base: a buffer at the `scan_en` port, and a stronger or split leaf below the point table's clock gates.
 
@@ -77,7 +76,7 @@ Closed:
   revisions (`doc/integration.rst`).
 - Reference model (`model/`), which checks itself and writes the test cases in `tests/cases/`.
 - RTL (`rtl/`), frozen at f72c29d, and the self-checking testbench (`tb/`), which passes all its runs
-  on it (16 sign-off runs holding 27 tests), among them a directed run for every review row that the
+  on it (12 sign-off runs holding 22 tests), among them a directed run for every review row that the
   RTL fixes and the runs `cutrestart`, `residueidle` and `ingressstop`. The first two fail on the RTL
   of 8c97475. The R13 test `countstop` runs as `make countstop`.
 - The flow to GDS: the 6:1 outline sized from the netlist, the floorplan check (`flow/check_floorplan.py`),
