@@ -124,11 +124,12 @@ clock-branches-cts:
 
 # Sign-off of both revisions. The command's run on the base goes alongside the base's own checks
 # and the ECO rounds, which read its final database only, and its run on the ECO database goes
-# alongside the ECO's own checks, once the base's report has given the ECO's change bound. Each
+# alongside the ECO's own checks, once the base's report has given the ECO's change bound, which
+# make eco-limit writes into the ECO's configuration (a changed bound leaves that file to commit). Each
 # command run's output is printed when it ends. Every step runs, and the summary counts the
 # failures. The command's figures go to runs/signoff.csv (--record), which is committed after a
 # deciding run.
-SIGNOFF_STEPS := 11
+SIGNOFF_STEPS := 12
 
 signoff: finish
 	@failed=0; mkdir -p $(SIGNOFF_OUT); \
@@ -140,6 +141,7 @@ signoff: finish
 	$(MAKE) --no-print-directory eco-finish || failed=$$((failed + 1)); \
 	wait $$base || failed=$$((failed + 1)); \
 	cat $(SIGNOFF_OUT)/full.log; \
+	$(MAKE) --no-print-directory eco-limit || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory signoff-eco > $(SIGNOFF_OUT)/eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory routed-check-eco || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_RESULTS)/6_final.odb || failed=$$((failed + 1)); \

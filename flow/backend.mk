@@ -10,25 +10,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLOCK_LAYERS = M5
 
 # spine: entry buffer, trunk, arms with their taps, gate taps and gate drivers (flow/cts_spine.tcl)
-export CTS_ENTRY_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_ENTRY_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_SPINE_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_SPINE_SEGMENT = 110
 export CTS_SPINE_TAPS = 8
 # middle: a trunk from the pin to the middle of the strip and two arms from there; pin: one trunk
 # from the pin to the west end, with every tap on it
-export CTS_SPINE_TRUNK = middle
+export CTS_SPINE_TRUNK = pin
 # where the two arms part, as a fraction of the sinks' extent from the west
 export CTS_SPINE_SPLIT = 0.5
 export CTS_GATE_GROUP = 20
-export CTS_GATE_CELL = ICGx3_ASAP7_75t_L
+export CTS_GATE_CELL = ICGx5_ASAP7_75t_L
 # a group of fewer clock gates than this hangs on its gate tap without a gate driver, and a tap
 # with fewer gates and gate drivers than CTS_GATE_TAP_MIN has no gate tap
-export CTS_GATE_DRIVER_MIN = 1
-export CTS_GATE_TAP_MIN = 1
+export CTS_GATE_DRIVER_MIN = 2
+export CTS_GATE_TAP_MIN = 2
 
 # after the tree: the fold, leaf sizing and balancing (flow/cts_fold.tcl, cts_leaves.tcl, cts_balance.tcl)
 export CTS_FOLD_GATES = *u_point_table*
-export CTS_FOLD_EXTRA =
+export CTS_FOLD_EXTRA = *u_stream_queue.u_data_gate.u_icg
 export CTS_GATE_SPREAD = 1.0
 export CTS_LEAF_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L
