@@ -123,8 +123,8 @@ drivers and loads are those assumed at sign-off.
      - 900 ps
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
-In the ``shift`` mode both clocks have a 10 ns period, the ingress and reply ports keep 900 ps, and the shaper
-and scan ports have 4,000 ps. This includes ``scan_en``, which is timed against ``core_clk`` into the clock
+In the ``shift`` mode both clocks have a 10 ns period. The ingress and reply ports keep 900 ps, the shaper
+ports and the scan data ports have 4,000 ps, and ``scan_en`` has 900 ps against ``core_clk``, into the clock
 gates. ``core_rst_n`` and ``ingress_rst_n`` are asynchronous and reach only the first stage of their
 synchronizers, within 900 ps of the pin. The minimum input and output delay is 0 ps on every port, so the
 block's hold checks at its ports hold for any chip delay that is not negative.

@@ -1116,8 +1116,8 @@ gate enable comes from flip-flops of the same domain. Every clock gate is on the
 The ``shift`` mode's constraints hold the scan enable at 1 at the SE pins of the scan flip-flops (the SDFH
 cells) and not at the ``scan_en`` port. The flow's timer (OpenSTA) passes no clock edge through an ICG whose
 SE pin is held by case analysis, which would leave every register behind a clock gate without a clock arrival.
-At the clock gates ``scan_en`` is an ordinary input, with an input delay of 40% of the 10 ns shift period
-against the core clock, and it opens them, so every register has a clock arrival and is timed in the ``shift``
+At the clock gates ``scan_en`` is an ordinary input, with an input delay of 900 ps (9% of the 10 ns shift
+period) against the core clock, and it opens them, so every register has a clock arrival and is timed in the ``shift``
 mode. The check of the routed database (``make routed-check``) reports the number of registers with and
 without a clock arrival in the ``shift`` mode and fails if any register has none.
 
