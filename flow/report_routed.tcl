@@ -4,6 +4,7 @@ load_design 6_final.odb 6_final.sdc
 # The placement facts and the floorplan check are taken again on the routed database, with
 # REPORTS_DIR pointing to a folder of its own.
 source [file join [file dirname [info script]] report_place.tcl]
+source [file join [file dirname [info script]] scan_chains_routed.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
