@@ -189,7 +189,7 @@ endef
 # the pin table of the integration notes, from the base's LEF abstract (make views-base first)
 pin-table:
 	python3 flow/pin_table.py $(VIEWS)/base/llucmajor_fec.lef --out doc/pins.rst \
-		--source "base, final database of the seventh pass with the repair after routing of ae7e32b"
+		--source "base, final database of the eighth pass, make signoff at 25b35de"
 
 views: views-base views-eco
 

@@ -1197,19 +1197,23 @@ only.
 Clock tree
 ----------
 
-The core clock enters at the east pin through an entry buffer beside it and runs as a repeated trunk
-along the middle of the channel to the middle of the strip. From there a west and an east arm carry eight
-taps, one for each eighth of the registers' extent, with a repeater every 110 um. Each tap drives a local
-tree over the registers of its stretch. A gate tap beside it drives one buffer for each 20 um square of
-clock gates, and each gate drives a local tree of its own. The local trees are built by the tree builder
-and balanced afterwards with delay cells at the gates, taps and gate buffers. Leaf buffers are sized for
-their loads, and the point table's gates drive their two leaf buffers without a root buffer.
+The core clock enters at the east pin through an entry buffer beside it and runs as one repeated trunk
+along the middle of the channel from the pin to the west end, with a repeater every 110 um. It carries
+eight taps, one for each eighth of the registers' extent, and each tap hangs on the trunk where the trunk
+passes it. Each tap drives a local tree over the registers of its stretch. A gate tap beside it drives one
+buffer for each 20 um square that holds two or more clock gates; a gate alone in its square hangs on the
+gate tap itself, and a tap with fewer than two gates and gate buffers has no gate tap, so that they hang
+on the trunk. Each gate drives a local tree of its own. The entry buffer, the trunk's repeaters, the taps,
+the gate taps and the gate buffers are BUFx16f in SLVT, and the clock gates are ICGx5. The local trees are
+built by the tree builder and balanced afterwards with delay cells at the gates, taps and gate buffers.
+Leaf buffers are sized for their loads, and the point table's gates and the stream queues' data gates
+drive their leaf buffers without a root buffer.
 
-The insertion delay follows from the length. The far ends of the strip are about 420 um of wire from the
-pin along the trunk and an arm, and the stretch under a tap is an eighth of the strip by the channel. A
-repeated line costs about 0.35 ps/um on M7 and about 0.5 ps/um on M5, and a local tree three to four
-buffers deep costs 150 to 200 ps, so the target is about 400 ps at SS. Clock slew must stay within 60 ps
-at TT at every clock pin.
+The insertion delay follows from the length. The west end is about 465 um of trunk from the pin, which
+the clock reaches through the entry buffer and four repeaters, and a gated local tree below a gate tap is
+three to four stages more. The target is about 400 ps at SS. The east end's taps get the clock early and
+are padded with delay cells to the west end's arrival. Clock slew must stay within 60 ps at TT at every
+clock pin.
 
 Each SRAM clock pin is tapped 20 to 60 ps ahead of the mean clock arrival of its own registers at SS,
 aimed at 40 ps. Its own registers are the flip-flops that drive its address, data and enable inputs

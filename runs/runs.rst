@@ -77,6 +77,13 @@ Spine trial, run 5         clock tree             +12.14  0       +9.98  n/a    
 Spine trial, run 5         global route           +21.6   0       +10.1  0         n/a     n/a
 Spine trial, run 6         clock tree             +5.11   0       +9.98  n/a       n/a     n/a
 Spine trial, run 6         global route           +18.8   0       +6.1   0         n/a     n/a
+Eighth pass                clock tree             +0.80   0       +9.96  n/a       n/a     n/a
+Eighth pass                global route           +20.3   0       +10.1  0         n/a     n/a
+Eighth pass                detailed route, end    +27.3   0       +4.7   n/a       0       n/a
+Eighth pass                repair after routing   +28.4   0       +5.2   n/a       0       n/a
+Eighth pass, base          sign-off, FAIL         +28.4   0       +5.2   n/a       0       12,814 um2
+Eighth pass, ECO           ECO round 3            +6.0    0       +5.2   n/a       0       n/a
+Eighth pass, ECO           ECO sign-off, OPEN     +6.0    0       +5.2   n/a       0       12,813 um2
 =========================  =====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
@@ -104,6 +111,10 @@ items pending.
 the repair run again on the seventh pass's routed database, with both revisions' sign-off rows at PASS.
 "Core clock insertion, spine trial on the seventh pass's placement" holds the spine trial's rows,
 which ran on a copy of the seventh pass's placement.
+
+"Eighth pass: the spine from the pin, laid out again from the clock tree" holds the eighth pass's
+rows. Its base's sign-off row is FAIL, from the run before the clock slew miss was listed in
+``signoff/pending``; the ECO's is OPEN on the same item.
 
 "Where the core clock's insertion goes, sixth pass" reads the base's routed tree branch by branch. It
 has no row in the table, because no flow stage was run for it.

@@ -11,28 +11,30 @@ ECO.
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
 The picture shows the signal layers M2 (blue) to M7 (black) of the base's final GDS (502.5 x 86.4 um),
-drawn by `make routed-image` from the seventh pass's final database: stream queue macros at the west
+drawn by `make routed-image` from the eighth pass's final database: stream queue macros at the west
 end, the LDPC table, parity and frame buffer macros along the north and south edges, the standard cells
 in the channel between them, and the east region with the mapper, point table and PL framer. The ECO
 revision has the same layout, since it only swaps cells to a faster threshold voltage.
 
 ## Status
 
-The RTL is frozen at commit **f72c29d**. Both revisions were laid out again from it in the seventh
-pass (`runs/seventh_pass.rst`), which `make signoff` ran from an empty build folder with the flow
-stages of c02613f. At ae7e32b the repair after routing ran again on the seventh pass's routed database,
-with a buffer at the `scan_en` port and stronger clock leaves where routing had left register clock pins
-over the slew limit (`runs/port_buffer_leaf_slew.rst`). Both revisions now have **SIGNOFF PASS** at
-ae7e32b, in both modes at SS, TT and FF, and `signoff/pending` is empty: the base 28 checks passed, the
-ECO 29 with its frozen items and change bound. The 1.10 GHz ECO reached its clock in round 1 with 113
-threshold voltage swaps and no cell added or moved. Rounds 2 and 3 found nothing left to fix
-(`runs/eco_rounds.rst`).
+The RTL is frozen at commit **f72c29d**. Both revisions were laid out again from the clock tree stage
+in the eighth pass (`runs/eighth_pass.rst`), with the core clock spine run from the pin as one trunk,
+by one run of `make signoff` at **25b35de** on a clean working tree, in the build folder that held
+the seventh pass's synthesis, floorplan and placement. The mean core clock insertion is 423.3 ps
+at SS.
 
-The sign-off steps after the flow ran from a script in the order of `make signoff`, with `make eco-limit`
-between the base's run and the ECO's, and not as the one command. The flow's stage inputs up to detailed
-routing are those of c02613f. The clock tree scripts and the repair before global routing were changed
-after the run by the spine trial's settings, whose defaults keep the same flow (`runs/spine_trial.rst`),
-so `make` runs the stages from the clock tree again on its next call.
+Neither revision is signed off. The base's sign-off run gave SIGNOFF FAIL on one check: the clock
+slew at TT is 71.6 ps, against 60 ps, at two ingress clock pins, the first stages of two stream space
+synchronizers that the clock tree hung on leaves whose other sinks are 78 and 135 um away. The other
+27 checks passed. The miss is now listed in `signoff/pending`, so the ECO's sign-off, which ran after
+it was listed, gives SIGNOFF OPEN with that item alone open (28 checks passed). The project's own checks pass on both final databases;
+the routed check failed inside `make signoff` on its own chain tracer, which stopped at 8 buffers
+ahead of three chains' first flops, and passed when run again by hand with the fix of 7c4fd08 on the same
+database; the ECO's routed check inside the run already had it.
+
+The last layout with SIGNOFF PASS on both revisions is the seventh pass with the repair after
+routing of ae7e32b (`runs/port_buffer_leaf_slew.rst`), whose clock tree the flow no longer builds.
 
 Release 1.0 (tag `v1.0`) is the earlier layout of the RTL of 8c97475, signed off with SIGNOFF PASS
 (`runs/release.rst`). That RTL had the two defects that the freeze at f72c29d mends, and its shift
@@ -40,35 +42,36 @@ mode left every register behind a clock gate untimed. No release has been made o
 
 | Target | Specification | Base, 1.05 GHz | ECO, 1.10 GHz |
 |---|---|---|---|
-| Core clock | 0.952 ns base, 0.909 ns ECO | setup +25.9 ps at SS | setup +6.3 ps at SS |
-| Hold | met at SS, TT and FF | +26.8 / +14.3 / +5.1 ps in both modes | +20.1 / +11.0 / +5.1 ps |
+| Core clock | 0.952 ns base, 0.909 ns ECO | setup +28.4 ps at SS | setup +6.0 ps at SS |
+| Hold | met at SS, TT and FF | +24.3 / +14.4 / +5.2 ps in both modes | +18.9 / +10.4 / +5.2 ps |
 | Ingress clock, scan shift | 500 MHz, 100 MHz | met in the `func` and `shift` modes, with all 15,429 registers clocked in `shift` | met |
 | Port budgets | ingress 900 ps, shaper 40% of the period | 900 ps, 380.8 ps, met; `scan_en` 900 ps in `shift` | 900 ps, 364 ps, met |
-| ECO change | at most 5% of instances added or moved | n/a | 0 added, 0 moved of the bound 4,444; 113 swapped |
+| ECO change | at most 5% of instances added or moved | n/a | 0 added, 0 moved of the bound 4,426; 219 swapped |
 | Frozen in the ECO | RTL, logic, outline, pins, macros, grid, clock tree | n/a | 10 of 10 frozen items unchanged |
 | Routing, DRC, LVS | clean | routing and DRC 0, LVS pass | the same |
 | Encode time x lanes | at most 720,000 | 6,064 x 60 = 363,840 | the same netlist |
 | Output cycles per symbol | at most 2.0 | 290,015 / 145,008 = 1.99999 | the same |
 | Outline | about 6:1, long edges free of pins, die at most 45,000 um2 | core 500.31 x 84.24 um (5.94:1), die 43,413 um2, pins west and east | the same |
-| Utilization of the core less macros | 48% (46 to 50% held by the flow) | 46.8% | 46.8% |
-| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 61.2% after the clock tree, 63.0% on the final database | 63.0% on the final database |
-| Cells | the measured size (specification, Size) | 85,802 at synthesis, 88,895 placed | 88,895 |
-| SLVT share | at most 25% of cells | 4.82% | 4.94% |
-| Clock insertion, core | about 400 ps at SS | **528.0 ps** mean over 14,731 registers (open) | 528.0 ps |
-| Port skew at SS | reported | core 21.3 ps, ingress 82.9 ps | the same |
-| Clock slew | at most 60 ps at TT | 52.4 ps | 52.4 ps |
-| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 30.8 to 48.9 ps | clock tree frozen |
+| Utilization of the core less macros | 48% (46 to 50% held by the flow) | 46.7% | 46.7% |
+| Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 61.3% after the clock tree, 62.6% on the final database | 62.6% on the final database |
+| Cells | the measured size (specification, Size) | 85,802 at synthesis, 88,532 placed | 88,532 |
+| SLVT share | at most 25% of cells | 4.85% | 5.10% |
+| Clock insertion, core | about 400 ps at SS | 423.3 ps mean over 14,731 registers | 423.3 ps |
+| Port skew at SS | reported | core 21.2 ps, ingress 45.2 ps | the same |
+| Clock slew | at most 60 ps at TT | **71.6 ps** at two ingress synchronizer pins (open); core clock 54.4 ps | **71.6 ps** (open), the same pins |
+| SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 26.7 to 45.7 ps | clock tree frozen |
 | Static IR drop | 3% per rail | VDD 2.38%, VSS 1.92% | VDD 2.42%, VSS 1.95% |
-| Power, workload | reported | 193.6 mW, 175.1 mW of it in SRAMs | 197.2 mW, 177.9 mW in SRAMs |
+| Power, workload | reported | 193.7 mW | 197.3 mW |
 | Coverage, mutants | bars of the sign-off command | 99.2% of lines, 98.4% of branches; mutants 93.3% in all, 90.0% in control logic | pass |
 
 Where the sources are: timing, routing, DRC, LVS, goals, IR drop, power and clock slew are the sign-off
-command's (both recorded at ae7e32b, figures in `runs/signoff.csv`); utilization, SLVT share,
-insertion, port skew and the shift mode's register count are `make routed-check` and
-`make routed-check-eco`; the density is `make density` on each final database (and on the clock tree
-database); the SRAM taps are the clock tree stage's own check. The clock tree and density after the
-tree come from the seventh pass's `make signoff` run, and the rest from the run of ae7e32b. The SRAM
-views are typical only, so timing and power figures through them are estimates. Every run that decided something is in `runs/`, whose table lists them.
+command's, from the eighth pass's `make signoff` run at 25b35de (figures in `runs/signoff.csv`);
+utilization, SLVT share, insertion, port skew and the shift mode's register count are
+`make routed-check` and `make routed-check-eco` on the same databases; the density is `make density`
+on each final database and on the clock tree database; the SRAM taps are the clock tree stage's own
+check; the core clock's slew at TT is `flow/report_clock_branches.tcl` at TT on the base's final
+database, in a session of its own. The SRAM views are typical only, so timing and power figures
+through them are estimates. Every run that decided something is in `runs/`, whose table lists them.
 
 ## What is closed and what is open
 
@@ -82,12 +85,15 @@ Closed:
   RTL fixes and the runs `cutrestart`, `residueidle` and `ingressstop`. The first two fail on the RTL
   of 8c97475. The R13 test `countstop` runs as `make countstop`.
 - The flow to GDS: the 6:1 outline sized from the netlist, the floorplan check (`flow/check_floorplan.py`),
-  the core clock spine with sized leaves and SRAM clock taps 20 to 60 ps ahead of their registers, scan
+  the core clock spine as one trunk from the pin with an SLVT spine and ICGx5 clock gates, sized
+  leaves and SRAM clock taps 20 to 60 ps ahead of their registers, scan
   chains stitched by clock gate, the point table's clock gates spread after the tree, timing repair
   before and after global routing, detailed routing to no violation and the repair after routing
   (`make eco`), which buffers the scan enable's port, strengthens clock leaves whose routed pins are over
   55 ps at SS, repairs timing and routes the whole block again from its guides.
-- SIGNOFF PASS for the base at 1.05 GHz and for the ECO revision at 1.10 GHz, both at ae7e32b.
+- The mean core clock insertion at SS is 423.3 ps on the eighth pass's base, under the 490.4 ps that
+  the open item was listed with, with the spine from the pin (`runs/eighth_pass.rst`); the trial that
+  chose it is `runs/spine_trial.rst`.
 - The timing ECO to 1.10 GHz as scripted rounds on the base's routed database (`make eco-round1` to
   `make eco-round3`). Each round fails when a net of two or more pins is left without a wire
   (`flow/eco_wires.tcl`). No ECO or metal-change script of the earlier layout is left unused: the
@@ -96,21 +102,23 @@ Closed:
   port, and `make routed-check` fails if any register has no clock arrival in that mode (15,429 of
   15,429 have one on both final databases).
 - Scan shift through all 8 chains, the four-state reset simulation, the routed floorplan check and the
-  density check pass on both final databases. Hand-off views of both revisions (`make views`): GDS, LEF
-  abstract, Liberty models at SS and FF, netlist, SPEF at SS, TT and FF, and the SDC of each mode,
-  built from the databases signed off at ae7e32b.
+  density check pass on both final databases of the eighth pass. The routed check traces the chains
+  through any hold buffers that routing added ahead of a chain (`flow/scan_chains_routed.tcl`).
+  Hand-off views of both revisions (`make views`): GDS, LEF abstract, Liberty models at SS and FF,
+  netlist, SPEF at SS, TT and FF, and the SDC of each mode, built from the eighth pass's databases,
+  which are not signed off.
 
 Open:
-- Clock insertion of 528.0 ps mean at SS against about 400 ps. `make clock-branches` on the sixth pass
-  showed that the gated branches at both ends of the strip set it (`runs/clock_branches.rst`). A trial
-  of the spine on the seventh pass's placement (`runs/spine_trial.rst`) reached 379.4 ps at the clock
-  tree stage and 399.8 ps at global route, with a single trunk from the pin, fewer levels above the
-  lone clock gates, an SLVT spine, ICGx5 gates and the inner clock nets on M5 to M7. A sixth run gave
-  the repair before global routing the tree's clock wire estimate, which cut the hold buffers before
-  detailed routing from 2,009 to 617 (397.2 ps at global route), but 95 clock pins of the point table
-  stay over 60 ps at TT on its global route, up to 167.1 ps, for a cause not yet found. The settings
-  are in the flow at defaults that keep the signed-off layout's flow, and no layout uses them yet.
-- `make signoff` has not been run as one command from an empty build folder on the current flow.
+- Sign-off of the eighth pass: the clock slew at TT is 71.6 ps at two ingress clock pins, the first
+  stages of the stream space synchronizers of streams 3 and 7, each hung by the tree builder on a leaf
+  whose other sinks are 78 and 135 um away (listed in `signoff/pending`). The repair after routing
+  only resizes leaves, and both are already BUFx16f; a fix has to move those sinks to a leaf near them
+  or give them one, which no run has tried.
+- The insertion target of about 400 ps: 423.3 ps at SS. The spine trial reached 399.8 ps at global
+  route only with the inner clock nets on M5 to M7, whose global route left point table clock pins
+  up to 167.1 ps at TT for a cause not found, so this pass left those settings out.
+- `make signoff` has not been run from an empty build folder on the current flow; the eighth pass's
+  run reused the seventh pass's synthesis, floorplan and placement, whose inputs are unchanged.
 - Four mutants survive at f72c29d, the same four as at 8c97475 (`runs/bench_mutants_coverage.rst`).
   Three were shown equivalent by reading the RTL and the mutated netlist, not by a proof
   (`mode_adapter` empty-cycle bit 9, `framer_sf_header` bound, a column reader's skip bit 5). The
@@ -139,10 +147,11 @@ command, which is the project's sign-off.
 | `make eco-base`, `make eco-round1`, `make eco-round2`, `make eco-round3` | the timing ECO to 1.10 GHz: the base timed at 0.909 ns, then each round on the previous round's database, each with its record line |
 | `make eco-finish` | takes the last ECO round's database to GDS in the flow's eco variant, with the 1.10 GHz SDC, for the ECO's sign-off and views |
 | `make eco-record` | collects the rounds' record lines into `runs/eco_rounds.rst` |
-| `make signoff` | both revisions: the flow to GDS, `signoff run` of the base in both modes at every corner and the project's own checks on its final database, then the ECO rounds, `make signoff-eco` and the own checks on the ECO database; ends with a count of failed steps |
+| `make signoff` | both revisions: the flow to GDS, `signoff run` of the base in both modes at every corner and the project's own checks on its final database, then the ECO rounds, `make eco-limit`, `make signoff-eco` and the own checks on the ECO database; ends with a count of failed steps |
 | `make views` | the hand-off views of both revisions (`make views-base`, `make views-eco`), in `build/views/` |
 | `make pin-table` | writes the pin table of the integration notes (`doc/pins.rst`) from the base's LEF abstract |
-| `make signoff-eco` | `signoff run` of the 1.10 GHz revision, after checking its bound on added and moved cells (`make eco-limit` writes it) |
+| `make signoff-eco` | `signoff run` of the 1.10 GHz revision, after checking its bound on added and moved cells |
+| `make eco-limit` | writes the ECO's bound on added and moved cells, 5% of the base's placed cells in its last sign-off report, into the ECO's sign-off configuration |
 | `make routed-image` | draws the signal layers of the final GDS to `doc/images/routed.png` |
 | `make routed-check`, `make routed-check-eco` | the floorplan check again on the base's or the ECO's final database, with skew and insertion delay at the port registers, the threshold voltage mix, the buffers at SRAM inputs and the shift mode's clock arrival at every register |
 | `make check` | holds the placed design to the floorplan and scan targets |
