@@ -28,6 +28,15 @@ ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_L
 # resizes on that database's sign-off parasitics left 52.4 ps at TT.
 ECO_CLOCK_LEAF_SLEW = 55
 
+# Distance in um (Manhattan) from the median point of a leaf's register sinks beyond which a sink
+# of a leaf still over ECO_CLOCK_LEAF_SLEW after the sizing gets a leaf buffer of its own
+# (flow/eco_layout_fixes.tcl). On the eighth pass's base, two synchronizer first stages were 94 and
+# 125 um from the other sinks of BUFx16f leaves and read 78.4 and 68.7 ps at SS (71.6 ps at TT at
+# sign-off). A trial of this split on that database's parasitics found no other sink of those two
+# leaves over 14 um from the median, and gave the two pins 11.3 and 14.1 ps at SS on placement
+# estimates, against 58.6 and 74.1 ps before it.
+ECO_CLOCK_FAR_SINK = 40
+
 # the specification's limit on SLVT cells, in percent of all cells
 ECO_SLVT_LIMIT_PCT = 25
 

@@ -116,3 +116,130 @@ proc eco_size_clock_leaves {masters limit_ps report} {
   puts "eco: $resized clock leaf buffer resizes, $over leaf drivers still over $limit_ps ps"
   return $resized
 }
+
+# The net at the top of a clock buffer's chain: its input net, followed up through buffers to the
+# first net that a port or a cell other than a buffer drives (a clock gate, for a gated branch).
+# Two leaves with the same top net carry the same clock with the same gating.
+proc eco_clock_top_net {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::error FLW 75 "clock buffer [$inst getName]: no top net within 64 buffers"
+}
+
+# Register clock pins that the tree builder hung on a leaf far from the leaf's other sinks. A
+# synchronizer's first stage sits by the register of the other clock that drives it, and the tree
+# builder can give it to a leaf whose other sinks are over 70 um away, whose wire then sets the
+# pin's slew however strong the leaf is. After the leaf sizing, on each leaf still over the slew
+# limit, a sink more than far_um (Manhattan) from the median point of the leaf's register sinks
+# gets a leaf buffer of its own, placed at the sink and fed from the input net of the nearest other
+# leaf that has the same top net (the same clock and gating), whose wire already reaches that
+# leaf. Writes one line a sink to the report and returns the number of buffers added.
+proc eco_split_far_clock_sinks {masters limit_ps far_um report} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster [lindex $masters 0]]
+  if {$master eq "NULL"} {
+    utl::error FLW 76 "no master [lindex $masters 0]"
+  }
+  set register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set register_pins $iterm 1
+    }
+  }
+  # every leaf (a buffer of the list that drives a register clock pin), with its top net and place
+  set leaves [eco_clock_leaf_slews $masters]
+  set places {}
+  dict for {name found} $leaves {
+    set inst [sta::sta_to_db_inst [lindex $found 1]]
+    dict set places $name [list $inst [eco_clock_top_net $inst] {*}[$inst getLocation]]
+  }
+  set out [open $report w]
+  puts $out "# register clock pins more than $far_um um from the median of their leaf's sinks, on leaves over\
+    $limit_ps ps (slow corner) after sizing, each given a leaf buffer ([$master getName]) of its own"
+  set added 0
+  set far_dbu [expr {$far_um * $units}]
+  dict for {name found} $leaves {
+    lassign $found slew cell
+    if {$slew <= $limit_ps} {
+      continue
+    }
+    lassign [dict get $places $name] leaf top
+    set net [[$leaf findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![dict exists $register_pins $iterm]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} {
+      puts $out "$name [format %.1f $slew] ps: [llength $sinks] register sink, nothing to split"
+      continue
+    }
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set mid [expr {[llength $sinks] / 2}]
+    set median_x [lindex $xs $mid]
+    set median_y [lindex $ys $mid]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+      if {$distance <= $far_dbu} {
+        continue
+      }
+      # the nearest other leaf with the same top net
+      set nearest ""
+      set best ""
+      dict for {other place} $places {
+        lassign $place other_inst other_top other_x other_y
+        if {$other eq $name || $other_top ne $top} {
+          continue
+        }
+        set d [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $d < $best} {
+          set best $d
+          set nearest $other_inst
+        }
+      }
+      if {$nearest eq ""} {
+        puts $out "$name: [[$iterm getInst] getName] is [format %.1f [expr {double($distance) / $units}]] um out,\
+          but no other leaf has the top net [$top getName]"
+        continue
+      }
+      set feed [[$nearest findITerm A] getNet]
+      set buffer_name "clkbuf_far_${added}_[$top getName]"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block "clknet_far_${added}_[$top getName]"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $leaf_net
+      $iterm disconnect
+      $iterm connect $leaf_net
+      puts $out [format "%s %.1f ps: %s/%s is %.1f um from the median of its %d sinks; %s at (%.2f, %.2f) um\
+        fed from %s, the input of %s %.1f um away" $name $slew [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [expr {double($distance) / $units}] [llength $sinks] $buffer_name [expr {double($x) / $units}] \
+        [expr {double($y) / $units}] [$feed getName] [$nearest getName] [expr {double($best) / $units}]]
+      incr added
+    }
+  }
+  puts $out "$added leaf buffers added"
+  close $out
+  puts "eco: $added far register clock pins given a leaf buffer of their own"
+  return $added
+}

@@ -5,14 +5,17 @@ eco_read_timing $::env(ECO_SDC) $::env(RESULTS_DIR)/5_4_eco_before.spef 1
 eco_begin
 
 # Layout fixes ahead of the timing repair, so that it times their delays (flow/eco_layout_fixes.tcl):
-# a buffer at each input port that the flow's port buffering skipped, and stronger clock leaf
-# buffers where the routed wires left register clock pins over the leaf slew limit.
+# a buffer at each input port that the flow's port buffering skipped, stronger clock leaf buffers
+# where the routed wires left register clock pins over the leaf slew limit, and a leaf buffer of its
+# own for a register clock pin far from the other sinks of a leaf that is still over it.
 source [file join [file dirname [info script]] eco_layout_fixes.tcl]
 foreach port $::env(ECO_BUFFER_PORTS) {
   eco_buffer_input_port $port $::env(ECO_PORT_BUFFER)
 }
 eco_size_clock_leaves $::env(CTS_LEAF_BUFFERS) $::env(ECO_CLOCK_LEAF_SLEW) \
   $::env(REPORTS_DIR)/5_5_eco_clock_leaves.txt
+eco_split_far_clock_sinks $::env(CTS_LEAF_BUFFERS) $::env(ECO_CLOCK_LEAF_SLEW) $::env(ECO_CLOCK_FAR_SINK) \
+  $::env(REPORTS_DIR)/5_5_eco_clock_far.txt
 
 # Buffers for slew and hold are kept out of SLVT, so that what the SLVT limit leaves goes to setup.
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
