@@ -1,8 +1,11 @@
-# The core clock runs from its east pin as a buffered trunk along the middle of the channel to the
-# middle of the strip, and from there as two arms, west and east, that carry CTS_SPINE_TAPS taps.
-# Each tap drives the registers of its own stretch of the channel, and a gate tap beside it the
-# clock gates there. The tree builder grows a local tree under each tap and each gate, and
-# flow/cts_balance.tcl balances them afterwards (sourced by flow/cts_pre.tcl).
+# The core clock runs from its east pin through an entry buffer along the middle of the channel,
+# with a repeater every CTS_SPINE_SEGMENT or less, and carries CTS_SPINE_TAPS taps. With
+# CTS_SPINE_TRUNK = pin (the default in flow/backend.mk) it is one trunk from the pin to the west
+# end, with every tap on it; with CTS_SPINE_TRUNK = middle it runs to CTS_SPINE_SPLIT of the sinks'
+# extent and parts there into a west and an east arm. Each tap drives the registers of its own
+# stretch of the channel, and a gate tap beside it the clock gates there. The tree builder grows a
+# local tree under each tap and each gate, and flow/cts_balance.tcl balances them afterwards
+# (sourced by flow/cts_pre.tcl).
 
 set block [ord::get_db_block]
 set clock_net [$block findNet core_clk]
