@@ -1278,13 +1278,20 @@ Repair after routing
 ====================
 
 Detailed routing is followed by a repair of its own (``make eco``), which reads the routed database
-before fill and writes the database that the finish stage reads. It first makes two layout fixes. An
+before fill and writes the database that the finish stage reads. It first makes three layout fixes. An
 input that the functional SDC holds by case analysis (``scan_en``) gets its port buffer here, because the
 flow's port buffering skips such inputs and the shift mode switches it. A clock leaf buffer whose register
 clock pins see more than 55 ps of slew at SS on the routed parasitics takes the next stronger buffer of
 the leaf list, until its pins are under that or it is the strongest. The tree stage sizes the leaves on
 placement parasitics, and a leaf whose slew comes from its wire has nearly the same slew at SS and TT,
 so the limit stays below the 60 ps at TT.
+
+Where a leaf is still over that slew with the strongest buffer, the wire to a far sink sets it. Each
+register clock pin of such a leaf that lies more than 40 um (Manhattan) from the median of the leaf's
+register sinks then gets a BUFx4f leaf buffer of its own, placed at the pin and fed from the input net of
+the nearest other leaf of the same clock. The placer can put a synchronizer's first stage beside the
+register that feeds it, in the other clock's part of the channel, and the tree builder can cluster it into
+a leaf whose other sinks are far off.
 
 The repair then fixes slew, capacitance and fanout, then setup at SS, then hold at SS, TT and FF
 together, all with the functional constraints and the scan enable left free so that the shift paths get
