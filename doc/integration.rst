@@ -331,7 +331,9 @@ Open items
 ==========
 
 * Clock slew at TT: 71.6 ps at the first stages of the stream space synchronizers of streams 3 and 7,
-  on the ingress clock, against 60 ps. Neither revision is signed off until it is mended.
+  on the ingress clock, against 60 ps. Neither revision is signed off until it is mended. The repair
+  after routing now hangs each of those pins on a BUFx4f leaf buffer of its own (354e804); no layout
+  with it has been signed off, and the views here are the eighth pass's.
 * The mean core clock insertion at SS is 423.3 ps against the specification's target of about 400 ps.
 * The ECO's change bound is 4,426 cells, 5% of the 88,532 placed cells in the base's sign-off report.
   The ECO added and moved none.
