@@ -84,6 +84,11 @@ Eighth pass                repair after routing   +28.4   0       +5.2   n/a    
 Eighth pass, base          sign-off, FAIL         +28.4   0       +5.2   n/a       0       12,814 um2
 Eighth pass, ECO           ECO round 3            +6.0    0       +5.2   n/a       0       n/a
 Eighth pass, ECO           ECO sign-off, OPEN     +6.0    0       +5.2   n/a       0       12,813 um2
+Ninth pass                 placement              -17.4   -41     n/a    n/a       n/a     11,984 um2
+Ninth pass                 clock tree             +0.80   0       +9.96  n/a       n/a     n/a
+Ninth pass                 global route           +20.3   0       +10.1  0         n/a     n/a
+Ninth pass                 detailed route, end    +27.3   0       +4.7   n/a       0       n/a
+Ninth pass                 repair after routing   +33.0   0       +4.8   n/a       0       n/a
 =========================  =====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
@@ -115,6 +120,10 @@ which ran on a copy of the seventh pass's placement.
 "Eighth pass: the spine from the pin, laid out again from the clock tree" holds the eighth pass's
 rows. Its base's sign-off row is FAIL, from the run before the clock slew miss was listed in
 ``signoff/pending``; the ECO's is OPEN on the same item.
+
+"Ninth pass: a leaf of its own for a far clock sink, both revisions from an empty build" holds the
+ninth pass's rows, from one run of ``make signoff`` on an empty build folder. It has no sign-off
+row, since the run was stopped during the base's sign-off.
 
 "Where the core clock's insertion goes, sixth pass" reads the base's routed tree branch by branch. It
 has no row in the table, because no flow stage was run for it.

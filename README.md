@@ -33,6 +33,15 @@ the routed check failed inside `make signoff` on its own chain tracer, which sto
 ahead of three chains' first flops, and passed when run again by hand with the fix of 7c4fd08 on the same
 database; the ECO's routed check inside the run already had it.
 
+The repair after routing now also gives a far register clock pin on a leaf still over the slew limit a
+leaf buffer of its own (354e804), meant to mend that miss. The ninth pass (`runs/ninth_pass.rst`), one
+run of `make signoff` from an empty build folder with the stage inputs of 3abee4c, ran every stage
+through the finish stage and was stopped with the session while the base's sign-off run was under way.
+Every stage through detailed routing repeated the eighth pass's figures, and the repair after routing
+split both far pins onto leaf buffers of their own and ended with setup +33.0 ps at SS and hold +4.8 ps
+at FF on the flow's extraction. No sign-off run of a layout with the fix has finished, so the figures
+below are still the eighth pass's, and the miss stays in `signoff/pending`.
+
 The last layout with SIGNOFF PASS on both revisions is the seventh pass with the repair after
 routing of ae7e32b (`runs/port_buffer_leaf_slew.rst`), whose clock tree the flow no longer builds.
 
@@ -90,7 +99,8 @@ Closed:
   chains stitched by clock gate, the point table's clock gates spread after the tree, timing repair
   before and after global routing, detailed routing to no violation and the repair after routing
   (`make eco`), which buffers the scan enable's port, strengthens clock leaves whose routed pins are over
-  55 ps at SS, repairs timing and routes the whole block again from its guides.
+  55 ps at SS, gives a far register clock pin of a leaf still over that a leaf buffer of its own,
+  repairs timing and routes the whole block again from its guides.
 - The mean core clock insertion at SS is 423.3 ps on the eighth pass's base, under the 490.4 ps that
   the open item was listed with, with the spine from the pin (`runs/eighth_pass.rst`); the trial that
   chose it is `runs/spine_trial.rst`.
@@ -111,14 +121,17 @@ Closed:
 Open:
 - Sign-off of the eighth pass: the clock slew at TT is 71.6 ps at two ingress clock pins, the first
   stages of the stream space synchronizers of streams 3 and 7, each hung by the tree builder on a leaf
-  whose other sinks are 78 and 135 um away (listed in `signoff/pending`). The repair after routing
-  only resizes leaves, and both are already BUFx16f; a fix has to move those sinks to a leaf near them
-  or give them one, which no run has tried.
+  whose other sinks are 78 and 135 um away (listed in `signoff/pending`); both leaves are already
+  BUFx16f, so resizing cannot mend them. The repair after routing now gives each such pin a leaf buffer
+  of its own (354e804); the ninth pass's repair split both (`runs/ninth_pass.rst`), and no sign-off of
+  that layout has finished.
 - The insertion target of about 400 ps: 423.3 ps at SS. The spine trial reached 399.8 ps at global
   route only with the inner clock nets on M5 to M7, whose global route left point table clock pins
   up to 167.1 ps at TT for a cause not found, so this pass left those settings out.
-- `make signoff` has not been run from an empty build folder on the current flow; the eighth pass's
-  run reused the seventh pass's synthesis, floorplan and placement, whose inputs are unchanged.
+- No `make signoff` from an empty build folder has reached sign-off on the current flow. The ninth
+  pass's run started from an empty build and repeated the eighth pass's figures at every stage through
+  detailed routing; it was stopped with the session during the base's sign-off run, since the whole
+  run takes longer than a session on this machine (`runs/ninth_pass.rst`).
 - Four mutants survive at f72c29d, the same four as at 8c97475 (`runs/bench_mutants_coverage.rst`).
   Three were shown equivalent by reading the RTL and the mutated netlist, not by a proof
   (`mode_adapter` empty-cycle bit 9, `framer_sf_header` bound, a column reader's skip bit 5). The
