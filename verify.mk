@@ -189,7 +189,7 @@ endef
 # the pin table of the integration notes, from the base's LEF abstract (make views-base first)
 pin-table:
 	python3 flow/pin_table.py $(VIEWS)/base/llucmajor_fec.lef --out doc/pins.rst \
-		--source "base, final database of the eighth pass, make signoff at 25b35de"
+		--source "base, final database of the ninth pass, make signoff at 02ab749"
 
 views: views-base views-eco
 

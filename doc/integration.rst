@@ -35,15 +35,11 @@ Both revisions share the scan shift SDC, ``constraints/llucmajor_fec_shift.sdc``
 Status
 ======
 
-Both revisions were laid out from the RTL frozen at commit f72c29d, in the eighth pass
-(``runs/eighth_pass.rst``), by ``make signoff`` at 25b35de. Neither is signed off: the sign-off command
-finds the clock slew at TT over its 60 ps limit at two ingress clock pins (71.6 ps), the first stages
-of two stream space synchronizers, and every other check passes (``signoff/pending``). The base has
-setup +28.4 ps at SS and hold +5.2 ps at FF at 952 ps. The ECO revision is made from the base's final
-database by threshold voltage swaps alone (219 cells to SLVT, none added or moved), with setup
-+6.0 ps at SS and hold +5.2 ps at FF at 909 ps. The last layout signed off on both
-revisions is that of ae7e32b (``runs/port_buffer_leaf_slew.rst``), with the same pins and abstract
-and another clock tree.
+Both revisions were laid out from the RTL frozen at commit f72c29d, in the ninth pass
+(``runs/ninth_pass.rst``), and are signed off with SIGNOFF PASS by ``make signoff`` at 02ab749. The base
+has setup +33.0 ps at SS and hold +4.8 ps at FF at 952 ps. The ECO revision is made from the base's
+final database by threshold voltage swaps alone (143 cells to SLVT, none added or moved), with setup
++9.1 ps at SS and hold +4.8 ps at FF at 909 ps.
 
 Release 1.0 (tag ``v1.0``) is the earlier layout of the RTL of 8c97475, with SIGNOFF PASS for both
 revisions (``runs/release.rst``). That RTL has the two defects that f72c29d mends, and its shift mode
@@ -82,10 +78,10 @@ goes through its crossings, which its SDC bounds to 900 ps.
 
 The clock tree is built from the ``core_clk`` pin on the east edge along the strip, and from the
 ``ingress_clk`` pin on the west edge. Its insertion delay is carried in each revision's Liberty models.
-On the base's final database the mean insertion delay over all registers is 423.3 ps at SS and 241.2 ps
-at FF on ``core_clk``, and 214.3 ps and 108.9 ps on ``ingress_clk``. At the port registers it is 428.5 ps
-and 225.6 ps on ``core_clk`` (skew 21.2 ps and 15.6 ps) and 214.0 ps and 108.6 ps on ``ingress_clk``
-(skew 45.2 ps and 33.5 ps) (``make routed-check`` on the eighth pass's base). The ECO keeps the clock tree, so the ECO
+On the base's final database the mean insertion delay over all registers is 422.0 ps at SS and 240.1 ps
+at FF on ``core_clk``, and 214.1 ps and 108.7 ps on ``ingress_clk``. At the port registers it is 427.6 ps
+and 224.9 ps on ``core_clk`` (skew 21.7 ps and 14.2 ps) and 213.9 ps and 108.5 ps on ``ingress_clk``
+(skew 38.7 ps and 29.8 ps) (``make routed-check`` on the ninth pass's base). The ECO keeps the clock tree, so the ECO
 revision's insertion differs from the base's only by the extraction of the nets that it routes again.
 
 Port budgets
@@ -215,7 +211,7 @@ Pins
 
 The long north and south edges carry no pins. The pins sit on the west and east edges, within the span of
 the central channel between the macro rows, on M4. The positions below are those of the base's LEF
-abstract (``make views-base`` on the final database of the eighth pass, die 502.47 x 86.4 um), where y
+abstract (``make views-base`` on the final database of the ninth pass, die 502.47 x 86.4 um), where y
 counts from the south edge. The ECO keeps every pin, and its sign-off holds the pins and their order to
 the base's final database, so the two revisions have the same pins.
 
@@ -243,8 +239,8 @@ eight 128x64 macros and 9 mW for the 2048x39, 113 mW or 161 mA in all, plus the 
 of the workload run. In a hierarchy the drops of the levels add, so the block takes 3% of the chip's budget
 for itself, and the chip's grid down to the block's M9 pins must stay within what is left of the chip's
 budget. On the base's final database the block's own drop is 2.38% (16.6 mV) on VDD and 1.92% (13.4 mV) on
-VSS, both worst at the queue 1 macro near the west end, at 193.7 mW (the eighth pass's sign-off run at
-25b35de).
+VSS, both worst at the queue 1 macro near the west end, at 193.7 mW (the ninth pass's sign-off run at
+02ab749).
 
 Scan
 ====
@@ -304,9 +300,9 @@ while a flat run with the netlist and SPEF also covers the paths inside the bloc
 
 The models give each port's setup and hold against the edge at the block's clock pin, so they include the
 block's own insertion delay, which they also carry as clock tree path arcs. At SS the largest hold
-requirement is 314.5 ps on the shaper inputs (``shaper_ready``) and 105.7 ps on ``s_axis_*``, because data
-from the chip must not change until the clock has reached the registers inside. The two revisions' models at SS and
-FF have the same value in every table.
+requirement is 311.5 ps on the shaper inputs (``shaper_ready``) and 106.0 ps on ``s_axis_*`` (194.3 ps and
+77.3 ps at FF), because data from the chip must not change until the clock has reached the registers
+inside. The two revisions' models at SS are identical, and at FF they differ in one value, by 0.06 fs.
 
 .. list-table:: Views made
    :header-rows: 1
@@ -316,13 +312,12 @@ FF have the same value in every table.
      - Commit
      - Database
    * - base
-     - 25b35de
-     - final database of the eighth pass (``make views-base``), not signed off: clock slew at TT
-       (``signoff/pending``)
+     - 02ab749
+     - final database of the ninth pass (``make views-base``), SIGNOFF PASS
    * - ECO
-     - 25b35de
+     - 02ab749
      - final database of ECO round 3 on that base, finished by ``make eco-finish``
-       (``make views-eco``), not signed off for the same item
+       (``make views-eco``), SIGNOFF PASS
 
 The two LEF abstracts are identical. The views are built into ``build/`` and are not kept in the
 repository.
@@ -330,12 +325,8 @@ repository.
 Open items
 ==========
 
-* Clock slew at TT: 71.6 ps at the first stages of the stream space synchronizers of streams 3 and 7,
-  on the ingress clock, against 60 ps. Neither revision is signed off until it is mended. The repair
-  after routing now hangs each of those pins on a BUFx4f leaf buffer of its own (354e804); no layout
-  with it has been signed off, and the views here are the eighth pass's.
-* The mean core clock insertion at SS is 423.3 ps against the specification's target of about 400 ps.
-* The ECO's change bound is 4,426 cells, 5% of the 88,532 placed cells in the base's sign-off report.
+* The mean core clock insertion at SS is 422.0 ps against the specification's target of about 400 ps.
+* The ECO's change bound is 4,426 cells, 5% of the 88,534 placed cells in the base's sign-off report.
   The ECO added and moved none.
 * The ECO keeps the base's 28.6 ps setup uncertainty, which the locked limits require, rather than 3% of
   909 ps (27.3 ps).

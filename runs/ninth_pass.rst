@@ -4,19 +4,33 @@ Ninth pass: a leaf of its own for a far clock sink, both revisions from an empty
 The eighth pass left both revisions unsigned on one item: the clock slew at TT was 71.6 ps, against
 60 ps, at the first stages of the stream space synchronizers of streams 3 and 7, each hung by the tree
 builder on a leaf whose other sinks are far off. The repair after routing now gives such a sink a leaf
-buffer of its own (354e804, the specification's "Repair after routing"). This pass is one run of
-``make signoff`` from an empty build folder, which lays out both revisions from synthesis on.
+buffer of its own (354e804, the specification's "Repair after routing"). This pass lays out both
+revisions from synthesis on, from an empty build folder, and signs both off with SIGNOFF PASS.
 
 Inputs
 ------
 
-RTL of commit f72c29d, the freeze. ``make signoff`` was started at 354e804 on a clean working tree,
+RTL of commit f72c29d, the freeze. The pass took two runs of ``make signoff`` in one build folder,
+since on this machine the whole of it takes longer than a session.
+
+The first run was started at 354e804 on a clean working tree,
 with an empty build folder (the machine had been replaced, so no earlier result was left), and with
 the pinned thread counts (8 for the stages, 14 for routing and the repair after routing), at 23:42 UTC
 on 24 December. Before its clock tree stage started, 82ca3f9 changed the header comment of
 ``flow/cts_spine.tcl`` (a clock tree stage input), which the stage then read; the code is that of
 354e804. Commits made while it ran after that changed documents and ``signoff/pending`` only, which
-no stage reads. The stage inputs of this run are those of 3abee4c.
+no stage reads. The stage inputs of this run are those of 3abee4c. It ran every stage through the
+finish stage and was stopped with the session during the base's sign-off run (below).
+
+The second run was started at 02ab749 on a clean working tree, at 09:11 UTC on 25 December, in the
+same build folder. Its stage inputs are those of 3abee4c, so every stage's stamp, which is a hash of
+its inputs' content, was up to date, and the run went straight to the sign-off steps: the base's
+``signoff run`` beside the project's own checks and the ECO rounds, then ``make eco-limit``, the
+ECO's ``signoff run`` and the own checks on the ECO's database. It ended with "signoff: 0 of 12 steps
+failed" at 11:01 UTC. Round 0 of the ECO (the base timed at 0.909 ns, no change to the database) had
+been made at 09:07 by ``make eco-finish`` started at 6f7871d, whose round inputs are the same, and
+stopped during round 1 before the second run began; the second run found round 0 up to date and
+ran rounds 1 to 3 itself.
 
 Flow
 ----
@@ -79,59 +93,139 @@ whole block was routed again from its guides.
 
 The repair's figures are from ``5_6_eco_after.txt``, the flow's own extraction of the repaired
 database at 952 ps. The flow's slew check there counts every pin against the Liberty limits, not the
-60 ps of the sign-off command's clock slew check, so it does not show whether the two pins are now
-under 60 ps at TT.
+60 ps of the sign-off command's clock slew check; the sign-off run below judges that.
 
-Where the run stopped
----------------------
+The first run's stop
+--------------------
 
-The finish stage (7 min) wrote the base's final database at 06:25 UTC, 6 h 43 min into the run, and
-``make signoff`` went on to the base's sign-off run beside the project's own checks and the ECO rounds.
-The session's time ran out there: the run was stopped with the session, before the base's sign-off
-run had finished. The checks that it had printed by then:
+The finish stage (7 min) wrote the base's final database at 06:25 UTC on 25 December, 6 h 43 min into
+the first run, and the run went on to the base's sign-off run. The session's time ran out 11 min into
+it, after it had printed PASS for lock, placement, size, structure, design, grid, crossings,
+parasitics, electrical, slack (36 of 36), corners, equiv and lvs, and before the ``clocks`` check; no
+verdict was written. The second run made the base's sign-off again from the start.
 
-::
+Clock slew before the second run
+--------------------------------
 
-    N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 78 s
-    PASS  size         2 of 2 items passed, 79 s
-    PASS  structure    6 of 6 items passed, 92 s
-    PASS  design       14 of 14 items passed, 108 s
-    PASS  grid         7 of 7 items passed, 125 s
-    PASS  crossings    7 of 7 items passed, 169 s
-    PASS  parasitics   3 of 3 items passed, 345 s
-    PASS  electrical   13 of 13 items passed, 346 s
-    PASS  slack        36 of 36 items passed, 350 s
-    PASS  corners      11 of 11 items passed, 350 s
-    PASS  equiv        6 of 6 items passed, 382 s
-    PASS  lvs          7 of 7 items passed, 495 s
+At 6f7871d, with the clock slew row still in ``signoff/pending``, ``signoff run --only clocks`` (its own
+``--out``) on the base's final database gave::
 
-The lines are those that ``signoff run`` of the base had printed by 06:36 UTC, 11 min into it; the
-clock slew is judged by the ``clocks`` check, which had not printed, and no verdict line was written.
-The routed check (``make routed-check``) had printed its figures before its shift mode arrival step:
-floorplan check passed, utilization 46.7%, 88,534 cells, SLVT 4.85%, 960 buffers at SRAM inputs,
-15,369 flops in 8 chains traced through up to 64 levels; mean insertion 422.0 ps at SS and 240.1 ps
-at FF over 14,731 core clock registers (423.3 ps and 241.2 ps on the eighth pass), 214.1 ps and
-108.7 ps over 719 ingress clock registers; port skew at SS 21.7 ps (core) and 38.7 ps (ingress, 45.2 ps
-on the eighth pass). Scan shift, the four-state simulation and density had not run.
+    FAIL  clocks       16 of 17 items passed, 572 s
+            fail pending/slew/*: nothing fails under the pending row llucmajor_fec*:clocks:slew/*: remove the row
 
-The stages' stamps were written through the finish stage, so a ``make signoff`` in the same build
-folder starts at the sign-off steps, if the build folder is still there.
+with ``slew/func/TT`` and ``slew/shift/TT`` at 54.225 ps, 0 of 15,429 pins over 60 ps, the worst at
+``u_ldpc_encoder.u_readout.g_pair[43].even_row[10]``, a core clock pin. 02ab749 then removed the row.
+
+Own checks on the base's final database
+---------------------------------------
+
+Inside the second ``make signoff``:
+
+* ``make routed-check``: floorplan check passed, utilization 46.7%, 88,534 cells, SLVT 4.85%, 960
+  buffers at SRAM inputs, 15,369 flops in 8 chains traced through up to 64 levels; mean insertion
+  422.0 ps at SS and 240.1 ps at FF over 14,731 core clock registers, and 214.1 ps and 108.7 ps over
+  719 ingress clock registers; at the port registers, 427.6 ps mean and 21.7 ps skew at SS (core), 213.9 ps
+  and 38.7 ps (ingress), 224.9 ps and 14.2 ps, 108.5 ps and 29.8 ps at FF; 15,429 registers with a
+  shift mode clock arrival and 0 without.
+* ``make scan-shift``: 15,369 flops in 8 chains, 0 scan flops outside them, every chain passes (2,517
+  cycles).
+* ``make fourstate``: passes (no control output unknown in 1,960 samples from 64.5 to 445.5 ns).
+* ``make density``: passes, densest window 62.6% at x 441 to 451 um, y 21 to 31 um. After the
+  second run, ``make density`` on the clock tree database gave 61.3% in the same window.
+
+Sign-off of the base
+--------------------
+
+``signoff run`` of the base, inside the second ``make signoff``, with ``--record``::
+
+    PASS  clocks       16 of 16 items passed, 1918 s
+    SIGNOFF PASS llucmajor_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Base at 952 ps, sign-off command (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +33.0
+     - +255.5
+     - +324.2
+   * - setup, shift
+     - +473.4
+     - +598.3
+     - +667.9
+   * - hold, func and shift
+     - +25.9
+     - +14.4
+     - +4.8
+
+Clock slew at TT 54.2 ps in both modes (0 of 15,429 pins over 60 ps), clock skew 73.5 ps and port
+skew 30.6 ps as the command reports them; IR drop 2.38% on VDD and 1.92% on VSS, workload power
+193.7 mW, cell area 12,813.7 um2, wire 756,538 um; routing, DRC, LVS, the ``rtl`` check, bench,
+gate-level simulation, coverage (99.2% of lines, 98.4% of branches) and mutants (93.3% in all, 90.0%
+in control logic, the same four survivors) passed. The two far synchronizer first stages are no
+longer the worst pins: the worst is a core clock pin in the LDPC readout.
+
+ECO to 1.10 GHz
+---------------
+
+The ECO rounds ran on the base's final database (``runs/eco_rounds.rst``). At 909 ps the base had
+setup -10.0 ps at SS over 10 endpoints. Round 1 swapped 143 cells to SLVT in one pass and met setup
+(+9.1 ps on the flow's extraction); rounds 2 and 3 found nothing to fix. ``make eco-finish`` took
+round 3's database to GDS. ``make eco-limit`` kept the bound 4,426 (5% of the 88,534 placed cells in
+the base's sign-off report; its comment now names 88,534), and ``signoff run`` of the ECO, with
+``--record``, gave::
+
+    PASS  frozen       10 of 10 items passed, 490 s
+    PASS  clocks       16 of 16 items passed, 2170 s
+    SIGNOFF PASS llucmajor_fec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: ECO at 909 ps, sign-off command (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +9.1
+     - +228.1
+     - +298.0
+   * - hold, func and shift
+     - +17.9
+     - +10.2
+     - +4.8
+
+0 cells added or moved of 4,426, 10 of 10 frozen items unchanged, clock slew 54.2 ps at TT, IR drop
+2.42% and 1.95%, workload power 197.3 mW at 909 ps.
+
+The own checks on the ECO's final database, inside the same run: the routed check (SLVT 5.01% of
+88,534 cells, insertion 422.0 ps at SS, port skew 21.7 ps and 38.7 ps, 15,429 registers with a shift
+mode arrival), scan shift (every chain), the four-state simulation and density (62.6%) passed.
+
+Views and picture
+-----------------
+
+After the second run, ``make views-base`` and ``make views-eco`` built the views of both revisions
+from these databases, and ``make routed-image`` drew the README's picture from the base's GDS. The
+two LEF abstracts are identical, and the pin table (``make pin-table``) is unchanged but for its
+source line. At SS the largest Liberty hold requirement is 311.5 ps on ``shaper_ready`` (314.5 ps on
+the eighth pass's views) and 106.0 ps on ``s_axis_*`` (105.7 ps), and 194.3 ps and 77.3 ps at FF, as
+read from the models' hold tables. The two revisions' SS models are identical, and their FF models
+differ in one value, by 0.06 fs.
 
 What failed or was not checked
 ------------------------------
 
-* No sign-off run of this layout has finished, so whether the far-sink leaf buffers mend the clock
-  slew at TT is not known from the sign-off command. The miss stays in ``signoff/pending`` with the
-  eighth pass's 71.6 ps.
-* The ECO rounds had started beside the base's sign-off and had not finished; the ECO's finish and
-  sign-off, the project's own checks but for the routed check's figures above, and the views of both
-  revisions were not run on this layout. The layout picture in the README is still the eighth
-  pass's.
+* No single ``make signoff`` has run from an empty build folder through sign-off on this machine.
+  The first run took 6 h 43 min to the end of the finish stage and the second 1 h 50 min for the
+  sign-off steps, together longer than a session. The second run's stage inputs are the first run's
+  by content, which the stamps check.
 * Detailed routing and the repair's routing took about 1.6 times as long as in the eighth pass, with
-  the same thread counts and the same violation counts, so the whole of ``make signoff`` from an empty
-  build would take over eight hours on this machine by these stage times (an estimate; the sign-off steps did not run), more than one session.
-
+  the same thread counts and the same violation counts.
+* The mean core clock insertion, 422.0 ps at SS, meets the 490.4 ps that the open item was listed
+  with, and not the specification's target of about 400 ps.

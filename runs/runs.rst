@@ -89,6 +89,9 @@ Ninth pass                 clock tree             +0.80   0       +9.96  n/a    
 Ninth pass                 global route           +20.3   0       +10.1  0         n/a     n/a
 Ninth pass                 detailed route, end    +27.3   0       +4.7   n/a       0       n/a
 Ninth pass                 repair after routing   +33.0   0       +4.8   n/a       0       n/a
+Ninth pass, base           sign-off, PASS         +33.0   0       +4.8   n/a       0       12,814 um2
+Ninth pass, ECO            ECO round 3            +9.1    0       +4.8   n/a       0       n/a
+Ninth pass, ECO            ECO sign-off, PASS     +9.1    0       +4.8   n/a       0       12,814 um2
 =========================  =====================  ======  ======  =====  ========  ======  ==========
 
 The frozen RTL's rows are in "First full pass to GDS", "Second full pass: scan order by clock
@@ -122,8 +125,9 @@ rows. Its base's sign-off row is FAIL, from the run before the clock slew miss w
 ``signoff/pending``; the ECO's is OPEN on the same item.
 
 "Ninth pass: a leaf of its own for a far clock sink, both revisions from an empty build" holds the
-ninth pass's rows, from one run of ``make signoff`` on an empty build folder. It has no sign-off
-row, since the run was stopped during the base's sign-off.
+ninth pass's rows: its stages from one run of ``make signoff`` on an empty build folder, and its
+sign-off rows, both PASS, from a second run in the same build folder, which found every stage up to
+date.
 
 "Where the core clock's insertion goes, sixth pass" reads the base's routed tree branch by branch. It
 has no row in the table, because no flow stage was run for it.

@@ -43,7 +43,7 @@ max = 0.9091
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 4426  # 5% of the base's 88532 placed cells in its last sign-off report
+max = 4426  # 5% of the base's 88534 placed cells in its last sign-off report
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -11,39 +11,21 @@ ECO.
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
 The picture shows the signal layers M2 (blue) to M7 (black) of the base's final GDS (502.5 x 86.4 um),
-drawn by `make routed-image` from the eighth pass's final database: stream queue macros at the west
+drawn by `make routed-image` from the ninth pass's final database: stream queue macros at the west
 end, the LDPC table, parity and frame buffer macros along the north and south edges, the standard cells
 in the channel between them, and the east region with the mapper, point table and PL framer. The ECO
 revision has the same layout, since it only swaps cells to a faster threshold voltage.
 
 ## Status
 
-The RTL is frozen at commit **f72c29d**. Both revisions were laid out again from the clock tree stage
-in the eighth pass (`runs/eighth_pass.rst`), with the core clock spine run from the pin as one trunk,
-by one run of `make signoff` at **25b35de** on a clean working tree, in the build folder that held
-the seventh pass's synthesis, floorplan and placement. The mean core clock insertion is 423.3 ps
-at SS.
-
-Neither revision is signed off. The base's sign-off run gave SIGNOFF FAIL on one check: the clock
-slew at TT is 71.6 ps, against 60 ps, at two ingress clock pins, the first stages of two stream space
-synchronizers that the clock tree hung on leaves whose other sinks are 78 and 135 um away. The other
-27 checks passed. The miss is now listed in `signoff/pending`, so the ECO's sign-off, which ran after
-it was listed, gives SIGNOFF OPEN with that item alone open (28 checks passed). The project's own checks pass on both final databases;
-the routed check failed inside `make signoff` on its own chain tracer, which stopped at 8 buffers
-ahead of three chains' first flops, and passed when run again by hand with the fix of 7c4fd08 on the same
-database; the ECO's routed check inside the run already had it.
-
-The repair after routing now also gives a far register clock pin on a leaf still over the slew limit a
-leaf buffer of its own (354e804), meant to mend that miss. The ninth pass (`runs/ninth_pass.rst`), one
-run of `make signoff` from an empty build folder with the stage inputs of 3abee4c, ran every stage
-through the finish stage and was stopped with the session while the base's sign-off run was under way.
-Every stage through detailed routing repeated the eighth pass's figures, and the repair after routing
-split both far pins onto leaf buffers of their own and ended with setup +33.0 ps at SS and hold +4.8 ps
-at FF on the flow's extraction. No sign-off run of a layout with the fix has finished, so the figures
-below are still the eighth pass's, and the miss stays in `signoff/pending`.
-
-The last layout with SIGNOFF PASS on both revisions is the seventh pass with the repair after
-routing of ae7e32b (`runs/port_buffer_leaf_slew.rst`), whose clock tree the flow no longer builds.
+The RTL is frozen at commit **f72c29d**. Both revisions are signed off with SIGNOFF PASS on the ninth
+pass's layout (`runs/ninth_pass.rst`): the base at 1.05 GHz (28 checks passed) and the ECO revision at
+1.10 GHz (29 checks passed), both modes at SS, TT and FF, and the project's own checks pass on both
+final databases. The figures below come from `make signoff` at **02ab749** on a clean working tree,
+which ended with "signoff: 0 of 12 steps failed". It ran in the build folder of an earlier
+`make signoff` that had laid out both revisions from an empty build folder with the same stage
+inputs (those of 3abee4c), so every stage was up to date and the run made the sign-off steps: both
+`signoff run`s, the ECO rounds and the own checks. The mean core clock insertion is 422.0 ps at SS.
 
 Release 1.0 (tag `v1.0`) is the earlier layout of the RTL of 8c97475, signed off with SIGNOFF PASS
 (`runs/release.rst`). That RTL had the two defects that the freeze at f72c29d mends, and its shift
@@ -51,11 +33,11 @@ mode left every register behind a clock gate untimed. No release has been made o
 
 | Target | Specification | Base, 1.05 GHz | ECO, 1.10 GHz |
 |---|---|---|---|
-| Core clock | 0.952 ns base, 0.909 ns ECO | setup +28.4 ps at SS | setup +6.0 ps at SS |
-| Hold | met at SS, TT and FF | +24.3 / +14.4 / +5.2 ps in both modes | +18.9 / +10.4 / +5.2 ps |
+| Core clock | 0.952 ns base, 0.909 ns ECO | setup +33.0 ps at SS | setup +9.1 ps at SS |
+| Hold | met at SS, TT and FF | +25.9 / +14.4 / +4.8 ps in both modes | +17.9 / +10.2 / +4.8 ps |
 | Ingress clock, scan shift | 500 MHz, 100 MHz | met in the `func` and `shift` modes, with all 15,429 registers clocked in `shift` | met |
 | Port budgets | ingress 900 ps, shaper 40% of the period | 900 ps, 380.8 ps, met; `scan_en` 900 ps in `shift` | 900 ps, 364 ps, met |
-| ECO change | at most 5% of instances added or moved | n/a | 0 added, 0 moved of the bound 4,426; 219 swapped |
+| ECO change | at most 5% of instances added or moved | n/a | 0 added, 0 moved of the bound 4,426; 143 swapped |
 | Frozen in the ECO | RTL, logic, outline, pins, macros, grid, clock tree | n/a | 10 of 10 frozen items unchanged |
 | Routing, DRC, LVS | clean | routing and DRC 0, LVS pass | the same |
 | Encode time x lanes | at most 720,000 | 6,064 x 60 = 363,840 | the same netlist |
@@ -63,24 +45,23 @@ mode left every register behind a clock gate untimed. No release has been made o
 | Outline | about 6:1, long edges free of pins, die at most 45,000 um2 | core 500.31 x 84.24 um (5.94:1), die 43,413 um2, pins west and east | the same |
 | Utilization of the core less macros | 48% (46 to 50% held by the flow) | 46.7% | 46.7% |
 | Cell area in any 10 x 10 um window | at most about 65% after the clock tree | 61.3% after the clock tree, 62.6% on the final database | 62.6% on the final database |
-| Cells | the measured size (specification, Size) | 85,802 at synthesis, 88,532 placed | 88,532 |
-| SLVT share | at most 25% of cells | 4.85% | 5.10% |
-| Clock insertion, core | about 400 ps at SS | 423.3 ps mean over 14,731 registers | 423.3 ps |
-| Port skew at SS | reported | core 21.2 ps, ingress 45.2 ps | the same |
-| Clock slew | at most 60 ps at TT | **71.6 ps** at two ingress synchronizer pins (open); core clock 54.4 ps | **71.6 ps** (open), the same pins |
+| Cells | the measured size (specification, Size) | 85,802 at synthesis, 88,534 placed | 88,534 |
+| SLVT share | at most 25% of cells | 4.85% | 5.01% |
+| Clock insertion, core | about 400 ps at SS | 422.0 ps mean over 14,731 registers | 422.0 ps |
+| Port skew at SS | reported | core 21.7 ps, ingress 38.7 ps | the same |
+| Clock slew | at most 60 ps at TT | 54.2 ps, 0 of 15,429 pins over | 54.2 ps |
 | SRAM clock taps | 20 to 60 ps ahead of their registers | all 21 at 26.7 to 45.7 ps | clock tree frozen |
 | Static IR drop | 3% per rail | VDD 2.38%, VSS 1.92% | VDD 2.42%, VSS 1.95% |
 | Power, workload | reported | 193.7 mW | 197.3 mW |
 | Coverage, mutants | bars of the sign-off command | 99.2% of lines, 98.4% of branches; mutants 93.3% in all, 90.0% in control logic | pass |
 
-Where the sources are: timing, routing, DRC, LVS, goals, IR drop, power and clock slew are the sign-off
-command's, from the eighth pass's `make signoff` run at 25b35de (figures in `runs/signoff.csv`);
+Where the sources are: timing, routing, DRC, LVS, goals, IR drop, power, clock slew and coverage are the
+sign-off command's, from the ninth pass's `make signoff` at 02ab749 (figures in `runs/signoff.csv`);
 utilization, SLVT share, insertion, port skew and the shift mode's register count are
-`make routed-check` and `make routed-check-eco` on the same databases; the density is `make density`
-on each final database and on the clock tree database; the SRAM taps are the clock tree stage's own
-check; the core clock's slew at TT is `flow/report_clock_branches.tcl` at TT on the base's final
-database, in a session of its own. The SRAM views are typical only, so timing and power figures
-through them are estimates. Every run that decided something is in `runs/`, whose table lists them.
+`make routed-check` and `make routed-check-eco` in the same run; the density is `make density` on
+each final database in that run and on the clock tree database after it; the SRAM taps are the clock
+tree stage's own check. The SRAM views are typical only, so timing and power figures through them are
+estimates. Every run that decided something is in `runs/`, whose table lists them.
 
 ## What is closed and what is open
 
@@ -101,9 +82,11 @@ Closed:
   (`make eco`), which buffers the scan enable's port, strengthens clock leaves whose routed pins are over
   55 ps at SS, gives a far register clock pin of a leaf still over that a leaf buffer of its own,
   repairs timing and routes the whole block again from its guides.
-- The mean core clock insertion at SS is 423.3 ps on the eighth pass's base, under the 490.4 ps that
-  the open item was listed with, with the spine from the pin (`runs/eighth_pass.rst`); the trial that
-  chose it is `runs/spine_trial.rst`.
+- Sign-off of both revisions with SIGNOFF PASS on the ninth pass's layout, with the clock slew at TT
+  at 54.2 ps (`runs/ninth_pass.rst`); `signoff/pending` is empty.
+- The mean core clock insertion at SS is 422.0 ps on the ninth pass's base, under the 490.4 ps that
+  the open item was listed with, with the spine from the pin; the trial that chose it is
+  `runs/spine_trial.rst`.
 - The timing ECO to 1.10 GHz as scripted rounds on the base's routed database (`make eco-round1` to
   `make eco-round3`). Each round fails when a net of two or more pins is left without a wire
   (`flow/eco_wires.tcl`). No ECO or metal-change script of the earlier layout is left unused: the
@@ -112,26 +95,20 @@ Closed:
   port, and `make routed-check` fails if any register has no clock arrival in that mode (15,429 of
   15,429 have one on both final databases).
 - Scan shift through all 8 chains, the four-state reset simulation, the routed floorplan check and the
-  density check pass on both final databases of the eighth pass. The routed check traces the chains
+  density check pass on both final databases of the ninth pass. The routed check traces the chains
   through any hold buffers that routing added ahead of a chain (`flow/scan_chains_routed.tcl`).
   Hand-off views of both revisions (`make views`): GDS, LEF abstract, Liberty models at SS and FF,
-  netlist, SPEF at SS, TT and FF, and the SDC of each mode, built from the eighth pass's databases,
-  which are not signed off.
+  netlist, SPEF at SS, TT and FF, and the SDC of each mode, built from the ninth pass's signed-off
+  databases.
 
 Open:
-- Sign-off of the eighth pass: the clock slew at TT is 71.6 ps at two ingress clock pins, the first
-  stages of the stream space synchronizers of streams 3 and 7, each hung by the tree builder on a leaf
-  whose other sinks are 78 and 135 um away (listed in `signoff/pending`); both leaves are already
-  BUFx16f, so resizing cannot mend them. The repair after routing now gives each such pin a leaf buffer
-  of its own (354e804); the ninth pass's repair split both (`runs/ninth_pass.rst`), and no sign-off of
-  that layout has finished.
-- The insertion target of about 400 ps: 423.3 ps at SS. The spine trial reached 399.8 ps at global
+- The insertion target of about 400 ps: 422.0 ps at SS. The spine trial reached 399.8 ps at global
   route only with the inner clock nets on M5 to M7, whose global route left point table clock pins
-  up to 167.1 ps at TT for a cause not found, so this pass left those settings out.
-- No `make signoff` from an empty build folder has reached sign-off on the current flow. The ninth
-  pass's run started from an empty build and repeated the eighth pass's figures at every stage through
-  detailed routing; it was stopped with the session during the base's sign-off run, since the whole
-  run takes longer than a session on this machine (`runs/ninth_pass.rst`).
+  up to 167.1 ps at TT for a cause not found, so the flow leaves those settings out.
+- No single `make signoff` has run from an empty build folder through sign-off on the current flow:
+  on this machine it takes about 8.5 hours, longer than a session. The signed-off figures come from a
+  run that found every stage up to date, made by an earlier run from an empty build folder with the
+  same stage inputs by content (`runs/ninth_pass.rst`).
 - Four mutants survive at f72c29d, the same four as at 8c97475 (`runs/bench_mutants_coverage.rst`).
   Three were shown equivalent by reading the RTL and the mutated netlist, not by a proof
   (`mode_adapter` empty-cycle bit 9, `framer_sf_header` bound, a column reader's skip bit 5). The
@@ -142,6 +119,8 @@ Open:
   open twice in DROPPED_PACKETS; a cut packet whose TLAST is taken at the restart edges while the core
   reset is still applied is not counted; a frame started by residue bytes carries no data (DFL 0) if a
   packet of its stream is still open when it closes.
+- The scan chain tracer stands twice, in `flow/report_place.tcl` (a placement stage input) and in
+  `flow/scan_chains_routed.tcl`, with a deeper search in the second.
 
 ## Use
 
